@@ -1,0 +1,15 @@
+module zrf_clock_mux (
+  input  logic functional_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sky130_fd_sc_hd__mux2_2 u_cell (
+    .A0 (functional_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
