@@ -1,0 +1,399 @@
+Androsace-ZRF interface
+=======================
+
+``zrf_top`` takes the hit stream and the track stream on its west edge and sends
+the result stream from its east edge, all on ``core_clk``. Its tables, control
+and status are reached through an AHB-Lite slave on ``fab_clk`` at the north
+edge, and the test ports are on the south edge. The function behind the ports,
+the pipeline and the reset behaviour are given in the specification
+(Androsace-ZRF specification).
+
+Top-level ports
+---------------
+
+A budget is the part of the clock period that lies outside the block, given as
+input delay for an input and output delay for an output, at ss, 1.60 V, 100 C.
+
+======================  ===  =====  ==============  =====  ==================================
+port                    dir  width  clock           edge   budget
+======================  ===  =====  ==============  =====  ==================================
+``core_clk``            in   1                      west   9.433 ns period
+``core_rst_n``          in   1      asynchronous    west   none
+``hit_sof``             in   1      core_clk        west   input 4.2 ns
+``hit_data``            in   58     core_clk        west   input 4.2 ns
+``trk_valid``           in   1      core_clk        west   input 3.8 ns
+``trk_data``            in   22     core_clk        west   input 3.8 ns
+``res_valid``           out  1      core_clk        east   output 4.7 ns
+``res_data``            out  22     core_clk        east   output 4.7 ns
+``fab_clk``             in   1                      north  20 ns period, asynchronous
+``fab_rst_n``           in   1      fab_clk         north  input 8 ns (recovery, removal)
+``ahb_hsel``            in   1      fab_clk         north  input 8 ns
+``ahb_haddr``           in   16     fab_clk         north  input 8 ns
+``ahb_htrans``          in   2      fab_clk         north  input 8 ns
+``ahb_hwrite``          in   1      fab_clk         north  input 8 ns
+``ahb_hsize``           in   3      fab_clk         north  input 8 ns
+``ahb_hwdata``          in   32     fab_clk         north  input 8 ns
+``ahb_hready``          in   1      fab_clk         north  input 8 ns
+``ahb_hreadyout``       out  1      fab_clk         north  output 8 ns
+``ahb_hresp``           out  1      fab_clk         north  output 8 ns
+``ahb_hrdata``          out  32     fab_clk         north  output 8 ns
+``scan_clk``            in   1                      south  40 ns period
+``test_mode``           in   1      static          south  none (case analysis)
+``scan_en``             in   1      static          south  none (case analysis)
+``scan_in``             in   40     scan_clk        south  input 20 ns in ``shift``
+``scan_out``            out  40     scan_clk        south  output 20 ns in ``shift``
+======================  ===  =====  ==============  =====  ==================================
+
+``core_rst_n`` and ``fab_rst_n`` are active low. ``test_mode`` and ``scan_en``
+are 0 in functional use. Scan bits [8q+7:8q] belong to quad q and bits 32 to 39
+to the top (the specification, section Scan).
+
+Streams
+~~~~~~~
+
+Frames on ``hit_sof`` and ``hit_data``, tracks on ``trk_valid`` and
+``trk_data``, and results on ``res_valid`` and ``res_data`` follow the
+specification, sections Data formats and Frames, tracks and results. The
+results of a frame whose last hit word is on the pins in cycle 0 appear in
+cycles 10 to 17, at most one a cycle and in order. Their place within those
+cycles is not fixed, and a checker must not depend on it.
+
+Partition ports
+---------------
+
+``zrf_quad`` imports ``zrf_pkg`` and has no parameters. Engine e uses bits
+[7e +: 7] of ``trk_phi``, [32e +: 32] of ``trk_off``, [4e +: 4] of ``trk_tag``
+and [22e +: 22] of ``res_data``. The widths below are for ``ENGINES = 2``.
+
+==================  ===  =====  ============  =====  ===============
+port                dir  width  clock         edge   budget
+==================  ===  =====  ============  =====  ===============
+``core_clk``        in   1                    south  9.433 ns period
+``rst_n``           in   1      core_clk      south  none
+``scan_en``         in   1      static        south  none
+``scan_in``         in   8      core_clk      south  input 5.0 ns
+``scan_out``        out  8      core_clk      south  output 5.0 ns
+``ring_load``       in   1      core_clk      south  input 5.0 ns
+``ring_sl0``        in   80     core_clk      south  input 5.0 ns
+``ring_sl1``        in   96     core_clk      south  input 5.0 ns
+``ring_sl2``        in   128    core_clk      south  input 5.0 ns
+``ring_sl3``        in   160    core_clk      south  input 5.0 ns
+``trk_load``        in   1      core_clk      south  input 5.0 ns
+``trk_valid``       in   2      core_clk      south  input 5.0 ns
+``trk_phi``         in   14     core_clk      south  input 5.0 ns
+``trk_off``         in   64     core_clk      south  input 5.0 ns
+``trk_tag``         in   8      core_clk      south  input 5.0 ns
+``mask_valid``      in   1      core_clk      south  input 5.0 ns
+``mask_engine``     in   1      core_clk      south  input 5.0 ns
+``mask_beat``       in   3      core_clk      south  input 5.0 ns
+``mask_data``       in   128    core_clk      north  input 5.0 ns
+                                              south
+``res_valid``       out  2      core_clk      east   output 5.0 ns
+``res_data``        out  44     core_clk      east   output 5.0 ns
+==================  ===  =====  ============  =====  ===============
+
+``mask_data[63:0]`` comes from the A macro on the north edge and
+``mask_data[127:64]`` from the B macro on the south edge. ``rst_n`` is the
+released core reset, asserted asynchronously and released on ``core_clk``.
+In ``shift`` the ``core_clk`` port carries scan_clk.
+
+The budgets come from the top's side of each path. A top register or the top's
+capture register, a one-cycle wire across the die (1.5 to 2 ns of repeated wire,
+as estimated before placement) and the clock uncertainty take up to 5.0 ns. The
+quad keeps 4.4 ns, in which each input reaches a register through at most a
+load enable and each output is driven from a register.
+
+The quad is driven as follows.
+
+* ``ring_load`` is high for one cycle, and the ring register takes
+  ``ring_sl0`` to ``ring_sl3`` at the next edge. Bit i of ``ring_slS`` is local
+  segment i of superlayer S. On the same edge the current-track registers take
+  the next-track registers.
+* ``trk_load`` is high for one cycle, and the next-track registers take
+  ``trk_valid``, ``trk_phi`` (phi_l), ``trk_off`` (the offset word) and
+  ``trk_tag`` of all engines at the next edge. A valid bit of 0 means that the
+  engine has no track. The top issues ``trk_load`` for frame N+1 after the
+  ``ring_load`` of frame N and before the ``ring_load`` of frame N+1.
+* With ``mask_valid`` high, beat ``mask_beat`` of the store of engine
+  ``mask_engine`` takes ``mask_data`` at the next edge. At ``ENGINES = 1`` a
+  write with ``mask_engine`` 1 is ignored.
+* ``res_valid[e]`` is high in the sixth cycle after the cycle in which
+  ``ring_load`` is high, when engine e has a valid current track, and
+  ``res_data`` carries the result word in that cycle.
+
+AHB-Lite slave
+--------------
+
+A transfer is taken at a rising edge of ``fab_clk`` when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY
+transfers get OKAY with no wait state. Write data is sampled in the first cycle
+of the data phase. A taken transfer crosses to the core domain and is
+answered with ``ahb_hreadyout`` low until it ends. It ends either with OKAY
+(``ahb_hreadyout`` high, ``ahb_hresp`` low) or with the two-cycle ERROR
+(``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with
+``ahb_hreadyout`` high). The number of wait states depends on the phase of the
+two clocks and is not fixed. An ERROR response changes nothing.
+
+Address map
+~~~~~~~~~~~
+
+===============  ===================  ===================================================
+address          content              access
+===============  ===================  ===================================================
+0x0000..0x0FFF   registers            aligned word accesses only
+0x1000..0x17FF   offset table         word a at 0x1000 + 4a
+0x2000..0x3FFF   mask tables          table i at 0x2000 + 0x400·i, word a at +4a
+other            unmapped             ERROR
+===============  ===================  ===================================================
+
+Tables take aligned byte, halfword and word writes and aligned reads of any
+size. A read returns the whole word on ``ahb_hrdata``. Byte lane k is
+``ahb_hwdata[8k+7:8k]`` and is written when bit k of the byte mask is set.
+
+============  =================  ==========
+``hsize``     ``haddr[1:0]``     byte mask
+============  =================  ==========
+0 (byte)      k                  bit k
+1 (halfword)  k = 0 or 2         bits k and k+1
+2 (word)      0                  all four
+============  =================  ==========
+
+The content of a mask word and of an offset word is given in the specification,
+section Data formats.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - access
+     - response
+   * - IDLE or BUSY transfer
+     - OKAY
+   * - aligned word read of a register
+     - OKAY
+   * - aligned word write of CTRL that leaves RUN clear
+     - OKAY
+   * - aligned word write of CTRL that sets RUN, with BIST_BUSY clear
+     - OKAY
+   * - aligned word write of CTRL that sets RUN, with BIST_BUSY set
+     - ERROR
+   * - aligned word write of BIST_CTRL with START 0
+     - OKAY
+   * - aligned word write of BIST_CTRL with START 1, with RUN clear, IDLE
+       set and BIST_BUSY clear
+     - OKAY
+   * - aligned word write of BIST_CTRL with START 1 at any other time
+     - ERROR
+   * - write of a read-only register
+     - ERROR
+   * - byte or halfword access to a register
+     - ERROR
+   * - aligned table access with RUN clear, IDLE set and BIST_BUSY clear
+     - OKAY
+   * - table access at any other time
+     - ERROR
+   * - misaligned access (``haddr`` not a multiple of the size)
+     - ERROR
+   * - ``hsize`` above word
+     - ERROR
+   * - unmapped address, including register offsets that name no register
+     - ERROR
+   * - any transfer while the synchronized core reset flag is set
+     - ERROR
+
+The synchronized core reset flag is set while the core is in reset and shortly
+after, as the specification, section Resets, describes.
+
+Registers
+---------
+
+All registers are in the core domain. Bits that are not listed read 0 and
+ignore writes. A read-only register (ro) refuses writes with ERROR. A
+write-one register (wo-1) acts on a write of 1 and reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 46 12
+
+   * - offset
+     - name
+     - access
+     - fields
+     - after reset
+   * - 0x000
+     - CTRL
+     - rw
+     - [0] RUN (trigger intake on)
+     - 0x0
+   * - 0x004
+     - STATUS
+     - ro
+     - [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL
+     - 0x1
+   * - 0x008
+     - DROP_COUNT
+     - ro
+     - [15:0] dropped tracks, wrapping
+     - 0x0
+   * - 0x00C
+     - ABORT_COUNT
+     - ro
+     - [15:0] aborted frames, wrapping
+     - 0x0
+   * - 0x010
+     - BIST_CTRL
+     - wo-1
+     - [0] START
+     - 0x0
+   * - 0x014
+     - BIST_RESULT
+     - ro
+     - [8:0] bit i set when macro i failed
+     - 0x0
+   * - 0x020 + 4i
+     - BIST_ADDR_i (i = 0 to 8)
+     - ro
+     - [8:0] first failing address of macro i, 0 when it passed
+     - 0x0
+
+* STATUS.IDLE is set when no frame is in progress, the quads and the result
+  serializer are empty, the mask sequencer is idle and BIST is not busy. It
+  reads 1 after a core reset, since nothing is then in progress.
+* STATUS.BIST_BUSY is set from the START write until the last compare of a run.
+  It clears IDLE.
+* STATUS.BIST_DONE is set when a run ends and cleared when one starts.
+* STATUS.BIST_FAIL is the OR of the BIST_RESULT bits.
+* DROP_COUNT and ABORT_COUNT are cleared only by a core reset.
+
+BIST macros
+~~~~~~~~~~~
+
+Macro index i is 2q + m for mask table m (0 for A, 1 for B) of pair q, and 8 for
+the offset table. It selects the AHB table, the BIST_RESULT bit and the
+BIST_ADDR register.
+
+===  ==================  =====  ==========  ===========
+i    instance            words  table base  BIST_ADDR_i
+===  ==================  =====  ==========  ===========
+0    ``u_mask_q0_a``     256    0x2000      0x020
+1    ``u_mask_q0_b``     256    0x2400      0x024
+2    ``u_mask_q1_a``     256    0x2800      0x028
+3    ``u_mask_q1_b``     256    0x2C00      0x02C
+4    ``u_mask_q2_a``     256    0x3000      0x030
+5    ``u_mask_q2_b``     256    0x3400      0x034
+6    ``u_mask_q3_a``     256    0x3800      0x038
+7    ``u_mask_q3_b``     256    0x3C00      0x03C
+8    ``u_offset_table``  512    0x1000      0x040
+===  ==================  =====  ==========  ===========
+
+A run is started by writing 1 to BIST_CTRL.START and ends when STATUS.BIST_DONE
+is set. The test and the first failing address rule are given in the
+specification, section Memory BIST. A run leaves the tables overwritten, so they
+must be loaded again before RUN is set.
+
+Outputs in every cycle
+----------------------
+
+Every output holds a defined value in every cycle after reset, and the
+testbench checks it.
+
+===================  ===================================================================
+output               value
+===================  ===================================================================
+``res_valid``        high only in a cycle that carries a result word
+``res_data``         0 while ``res_valid`` is low
+``ahb_hreadyout``    high when no transfer is pending, low in wait states and in the
+                     first cycle of ERROR
+``ahb_hresp``        high only in the two cycles of an ERROR response
+``ahb_hrdata``       0 except in the cycle that completes an OKAY read
+``scan_out``         0 in the RTL
+quad ``res_data``    0 for engine e while ``res_valid[e]`` is low
+quad ``scan_out``    0 in the RTL
+===================  ===================================================================
+
+In a netlist with stitched chains ``scan_out`` carries the last flop of each
+chain, so it is checked only in scan shift there.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or says that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - AHB table access and the trigger's offset and mask reads
+     - They do not meet. Table access gets ERROR unless RUN is clear, IDLE is set
+       and BIST_BUSY is clear, and in that state the track slots are empty and
+       no offset or mask read is issued.
+   * - AHB access during a BIST run
+     - Table access, BIST start and setting RUN get ERROR and change nothing.
+       Register reads get OKAY and return the current values, so BIST_RESULT and
+       BIST_ADDR_i show the run so far. A CTRL write that leaves RUN clear gets
+       OKAY.
+   * - BIST results and a new start
+     - Results and BIST_DONE are kept until the next START, which clears them,
+       or until a core reset.
+   * - A write that changes RUN, against ``hit_sof``
+     - RUN changes at a core edge after the transfer starts and before its OKAY.
+       A ``hit_sof`` on the pins before the transfer starts sees the old value,
+       one after the OKAY sees the new value, and for one in between the order
+       is free. Either way the frame is taken whole or ignored whole.
+   * - RUN set, before a ``hit_sof``
+     - That ``hit_sof`` starts a frame without tracks. Tracks from its cycle on
+       belong to the next frame.
+   * - RUN set, while the words of an ignored frame arrive
+     - The rest of that frame is ignored and the next ``hit_sof`` starts a
+       frame.
+   * - RUN cleared, between frames
+     - No later ``hit_sof`` starts a frame. The tracks collected for the next
+       frame are dropped and counted.
+   * - RUN cleared, while the words of a frame arrive
+     - The frame finishes with its tracks and gives its results. The tracks
+       collected for the next frame are dropped and counted, and later tracks
+       are ignored and not counted.
+   * - RUN cleared, after word 15 with results still in the pipeline
+     - The results leave as usual.
+   * - ``hit_sof`` before word 15 of a frame that finishes after RUN was cleared
+     - The frame is aborted and counted, its tracks are dropped and counted, and
+       no frame starts.
+   * - Track in the cycle of an aborting ``hit_sof``
+     - The track belongs to the frame after the one that the aborting
+       ``hit_sof`` starts.
+   * - Core reset during an AHB transfer
+     - The transfer ends with ERROR. The state it might have changed is reset
+       anyway, and the tables are undefined.
+   * - Fabric reset during an AHB transfer
+     - A write may be done or not done, and no other word or register is
+       touched. A read is abandoned. A transfer right after the reset ends gets
+       wait states until the old handshake has finished, and then its normal
+       response.
+   * - Both resets together
+     - Both effects. After both have ended, a transfer gets ERROR while the
+       synchronized core reset flag is still set and its normal response after
+       that.
+   * - Counter increment and AHB read of the count
+     - The read returns the count held at the core edge that samples it. An
+       increment at that edge shows in the next read. Several drops in one cycle
+       are added at once.
+   * - Port 1 read of a word that port 0 writes in the same cycle
+     - Never issued by the design. AHB writes happen only when no trigger read
+       is issued, and BIST issues one operation a cycle, and a read and a write
+       are not issued in the same cycle.
+   * - Mask store write and match of the previous frame on the same edge
+     - The match takes the store contents from before the edge.
+   * - ``trk_load`` and ``ring_load`` of a quad in the same cycle
+     - The current-track registers take the next-track registers from before the
+       edge, and the next-track registers take the new tracks. The top does not
+       issue both in one cycle.
+   * - Two AHB transfers
+     - One is handled at a time. The next address phase waits while
+       ``ahb_hreadyout`` is low, so accesses to one address take effect in
+       order.
