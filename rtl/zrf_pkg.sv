@@ -5,7 +5,7 @@ package zrf_pkg;
 
   // scan chains
   localparam int QUAD_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 9;
   localparam int SCAN_CHAINS = 4 * QUAD_CHAINS + TOP_CHAINS;
 
   // frame and ring sizes
