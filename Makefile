@@ -1,0 +1,162 @@
+DESIGN ?= zrf_quad
+THREADS ?= 4
+BUILD ?= build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.NOTINTERMEDIATE:
+.DEFAULT_GOAL := all
+
+include tools/flow.mk
+
+# kit and platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export LAYER_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+export SLOW_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export TYPICAL_LIB := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export FAST_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RC_RULES_SLOW := $(RC_RULES).max.calibre
+export RC_RULES_TYPICAL := $(RC_RULES).nom.calibre
+export RC_RULES_FAST := $(RC_RULES).min.calibre
+# probe cells carry metal on every layer, and lpflow cells belong to power domains
+export DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+export FLOW_BUILD := $(BUILD)
+export PNR_HOOKS
+
+# levels. Each has its design JSON, the SDC for synthesis and its modes. A level may add Liberty files, LEFs
+# and black boxes for synthesis (NAME_SYNTH_LIBS, NAME_SYNTH_LEFS, NAME_BLACKBOXES), files whose content its
+# stages depend on (NAME_INPUTS), and the LEFs and GDS of its macros for the GDS merge (NAME_LEFS, NAME_GDS).
+zrf_quad_JSON := designs/zrf_quad.json
+zrf_quad_SDC := constraints/zrf_quad_func.sdc
+zrf_quad_MODES := func shift
+zrf_quad_EQUIV_CLOCKS := core_clk
+zrf_quad_EQUIV_CONSTANTS := scan_en: 0
+
+-include flow/zrf_top/top.mk
+
+LEVELS ?= zrf_quad $(TOP_LEVELS)
+STAGES := floorplan place cts grt drt eco finish
+ALL_STAGES := synth $(STAGES)
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+rtl_files = $(or $($(1)_RTL),$(call json_files,$($(1)_JSON)))
+number = $(word $(1),01 02 03 04 05 06 07 08)
+index = $(strip $(foreach i,1 2 3 4 5 6 7 8,$(if $(filter $(1),$(word $(i),$(ALL_STAGES))),$(i))))
+stage_file = $(BUILD)/$(1)/$(call number,$(call index,$(2)))_$(2)
+
+# a stamp holds a hash of a stage's inputs by content and is rewritten only when that changes, so make
+# restarts a level from the first stage whose scripts, constraints or sources changed.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(sort $(wildcard $(1))); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+FLOW_LIB := flow/lib/flow.tcl flow/lib/stage.tcl
+level_inputs = $(FLOW_LIB) $(wildcard flow/$(1)/setup.tcl flow/$(1)/pins.tcl) $(wildcard constraints/$(1)*.sdc) $(PNR_HOOKS) \
+  $($(1)_INPUTS)
+stage_scripts = $(wildcard flow/lib/$(2).tcl flow/$(1)/$(2).tcl)
+script_of = $(patsubst cts,clock,$(patsubst grt,global_route,$(patsubst drt,detail_route,$(1))))
+scan_inputs = $(if $(filter floorplan place,$(1)),flow/lib/scan.tcl)
+
+# synthesis
+$(BUILD)/%/stamps/synth: FORCE
+	$(call stamp,$(call rtl_files,$*) $($*_SDC) $($*_SYNTH_LIBS) $($*_SYNTH_LEFS) tools/synth.tcl,$(SYNTH_RUN) $(TOOL_VERSIONS) $(SLOW_LIB) \
+	  $(DONT_USE) $(call rtl_files,$*) $($*_SDC) $($*_SYNTH_LIBS) $($*_BLACKBOXES))
+
+$(BUILD)/%/01_synth.v: $(BUILD)/%/stamps/synth
+	@mkdir -p $(@D)/logs
+	@echo "synthesis of $*"
+	@DESIGN=$* RTL_FILES="$(call rtl_files,$*)" SDC_FILE=$($*_SDC) THREADS=$(THREADS) \
+	  EXTRA_LIBS="$($*_SYNTH_LIBS)" EXTRA_LEFS="$($*_SYNTH_LEFS)" BLACKBOXES="$($*_BLACKBOXES)" \
+	  RESULTS=$(@D) REPORTS=$(@D)/reports $(SYNTH_RUN) > $(@D)/logs/01_synth.log 2>&1 \
+	  || { tail -40 $(@D)/logs/01_synth.log; exit 1; }
+	@grep -h "^SYNTH:" $(@D)/logs/01_synth.log || true
+
+# place and route, one session a stage
+define pnr_stage
+$$(BUILD)/%/stamps/$(1): $$(BUILD)/%/$(4) FORCE
+	$$(call stamp,$$(call level_inputs,$$*) $$(call stage_scripts,$$*,$$(call script_of,$(1))) $$(call scan_inputs,$(1)) $$(BUILD)/$$*/stamps/$(2),$$(PNR_RUN) $$(TOOL_VERSIONS))
+
+$$(BUILD)/%/$(3)_$(1).odb: $$(BUILD)/%/stamps/$(1) $$(BUILD)/%/$(4)
+	@mkdir -p $$(@D)/logs
+	@echo "$(1) of $$*"
+	@DESIGN=$$* STAGE=$(1) $$(PNR_RUN) flow/lib/stage.tcl > $$(@D)/logs/$(3)_$(1).log 2>&1 \
+	  || { tail -40 $$(@D)/logs/$(3)_$(1).log; exit 1; }
+	@grep -h "^$(shell echo $(1) | tr a-z A-Z):" $$(@D)/logs/$(3)_$(1).log || true
+endef
+
+$(eval $(call pnr_stage,floorplan,synth,02,01_synth.v))
+$(eval $(call pnr_stage,place,floorplan,03,02_floorplan.odb))
+$(eval $(call pnr_stage,cts,place,04,03_place.odb))
+$(eval $(call pnr_stage,grt,cts,05,04_cts.odb))
+$(eval $(call pnr_stage,drt,grt,06,05_grt.odb))
+$(eval $(call pnr_stage,eco,drt,07,06_drt.odb))
+$(eval $(call pnr_stage,finish,eco,08,07_eco.odb))
+
+# timing of a stage in each mode, for the run records
+timing-%:
+	@for mode in $($(DESIGN)_MODES); do \
+	  DESIGN=$(DESIGN) STAGE=timing TIMING_STAGE=$* MODE=$$mode $(PNR_RUN) flow/lib/stage.tcl \
+	    > $(BUILD)/$(DESIGN)/logs/timing_$*_$$mode.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(DESIGN)/logs/timing_$*_$$mode.log; exit 1; }; \
+	  grep -h "^TIMING" $(BUILD)/$(DESIGN)/logs/timing_$*_$$mode.log; \
+	done
+
+# views of a hardened level: GDS, abstract, Liberty for each corner, netlist
+$(BUILD)/%/08_finish.gds: $(BUILD)/%/08_finish.odb
+	klayout -zz -r flow/lib/gds_merge.py -rd layout_def=$(BUILD)/$*/08_finish.def -rd out=$@ \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $($*_LEFS)" -rd gds="$(CELL_GDS) $($*_GDS)" -rd tech=$(LAYER_TECH) -rd top=$* \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+
+$(BUILD)/%/views.done: $(BUILD)/%/08_finish.odb
+	@for corner in slow typical fast; do \
+	  DESIGN=$* STAGE=views CORNER=$$corner $(PNR_RUN) flow/lib/stage.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
+	    || { tail -40 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# shortcuts for DESIGN
+$(ALL_STAGES): %:
+	@$(MAKE) --no-print-directory $(call stage_file,$(DESIGN),$*).$(if $(filter synth,$*),v,odb)
+
+views: finish
+	@$(MAKE) --no-print-directory $(BUILD)/$(DESIGN)/views.done $(BUILD)/$(DESIGN)/08_finish.gds
+
+# the last netlist of the flow against the RTL
+equiv:
+	@EQUIV_CLOCKS="$($(DESIGN)_EQUIV_CLOCKS)" EQUIV_CONSTANTS="$($(DESIGN)_EQUIV_CONSTANTS)" THREADS=$(THREADS) \
+	  $(EQUIV_CHECK) $(DESIGN) $(lastword $(wildcard $(foreach stage,$(ALL_STAGES),$(call stage_file,$(DESIGN),$(stage)).v))) \
+	  $(call rtl_files,$(DESIGN))
+
+image:
+	@mkdir -p $(BUILD)/$(DESIGN)/reports
+	DESIGN=$(DESIGN) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/image.tcl
+
+early:
+	signoff run signoff/$(DESIGN).toml --early $(firstword $(wildcard $(call stage_file,$(DESIGN),place).def $(call stage_file,$(DESIGN),floorplan).def))
+
+$(LEVELS): %:
+	@$(MAKE) --no-print-directory views DESIGN=$*
+
+all: $(LEVELS)
+
+signoff: all
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; exit $${status:-0}
+
+clean:
+	rm -rf $(BUILD)/$(DESIGN)
+
+FORCE:
+
+# project checks
+-include scripts/ci.mk
+
+.PHONY: all clean early equiv image signoff views FORCE $(ALL_STAGES) $(LEVELS)

@@ -1,0 +1,310 @@
+set flow(design) $::env(DESIGN)
+set flow(stage) $::env(STAGE)
+set flow(dir) $::env(FLOW_BUILD)/$flow(design)
+set flow(reports) $flow(dir)/reports
+file mkdir $flow(reports)
+
+set flow(stages) {synth floorplan place cts grt drt eco finish}
+set flow(scripts) {
+  floorplan floorplan.tcl
+  place place.tcl
+  cts clock.tcl
+  grt global_route.tcl
+  drt detail_route.tcl
+  eco eco.tcl
+  finish finish.tcl
+  timing timing.tcl
+  views views.tcl
+}
+
+# defaults that a block's setup.tcl may change
+set flow(corners) {slow fast}
+set flow(liberty,slow) [list $::env(SLOW_LIB)]
+set flow(liberty,fast) [list $::env(FAST_LIB)]
+set flow(liberty,typical) [list $::env(TYPICAL_LIB)]
+set flow(rc_rules,slow) $::env(RC_RULES_SLOW)
+set flow(rc_rules,fast) $::env(RC_RULES_FAST)
+set flow(rc_rules,typical) $::env(RC_RULES_TYPICAL)
+set flow(extra_lefs) {}
+set flow(dont_use) $::env(DONT_USE)
+set flow(free_inputs) {}
+
+# wire estimates before extraction use the platform's correlated layer values, scaled to each corner by the
+# ratio of sky130A's max and min extraction rules to its nominal ones (resistance and capacitance).
+set flow(rc_scale,slow) {1.34 1.08}
+set flow(rc_scale,fast) {0.75 0.88}
+set flow(rc_scale,typical) {1.0 1.0}
+
+proc stage_number {stage} {
+  return [format %02d [expr {[lsearch $::flow(stages) $stage] + 1}]]
+}
+
+proc stage_file {stage extension} {
+  return $::flow(dir)/[stage_number $stage]_$stage.$extension
+}
+
+proc previous_stage {stage} {
+  return [lindex $::flow(stages) [expr {[lsearch $::flow(stages) $stage] - 1}]]
+}
+
+proc stage_script {stage} {
+  set name [dict get $::flow(scripts) $stage]
+  set own flow/$::flow(design)/$name
+  if {[file exists $own]} {
+    return $own
+  }
+  return flow/lib/$name
+}
+
+# hooks of the place-and-route tool, in PNR_HOOKS, may add settings or options at these points.
+proc flow_hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    return [hook_$name]
+  }
+  return {}
+}
+
+proc read_libraries {{corners ""}} {
+  if {$corners eq ""} {
+    set corners $::flow(corners)
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::flow(liberty,$corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::flow(liberty,$corners) {
+      read_liberty $lib
+    }
+  }
+  set_dont_use $::flow(dont_use)
+}
+
+# The platform's technology LEF gives the cuts no resistance, so each stage takes them from the kit's nominal
+# technology LEF, as sign-off does.
+proc set_cut_resistance {} {
+  set source [open $::env(KIT_TECH_LEF)]
+  set layer ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && $layer ne ""} {
+      set cut [[ord::get_db_tech] findLayer $layer]
+      if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+        $cut setResistance $ohms
+      }
+    }
+  }
+  close $source
+}
+
+proc open_stage {stage {corners ""}} {
+  if {$stage eq "floorplan"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::flow(extra_lefs) {
+      read_lef $lef
+    }
+    read_libraries $corners
+    read_verilog [stage_file synth v]
+    link_design $::flow(design)
+  } else {
+    read_db [stage_file [previous_stage $stage] odb]
+    read_libraries $corners
+  }
+  set_cut_resistance
+  set ::clock_tree_built [expr {[lsearch $::flow(stages) $stage] > [lsearch $::flow(stages) cts]}]
+
+  # conb_1 abutting some cells breaks npc.2 in sky130
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  flow_hook open
+}
+
+# the flow times one view, the functional SDC with the inputs in flow(free_inputs) released from case
+# analysis, so that scan shift paths between flops get hold repair in the functional clock.
+proc read_constraints {{sdc ""}} {
+  set free $::flow(free_inputs)
+  if {$sdc eq ""} {
+    set sdc $::flow(sdc)
+  } else {
+    set free {}
+  }
+  read_sdc $sdc
+  foreach port $free {
+    unset_case_analysis [get_ports $port]
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc set_wire_estimates {{corners ""}} {
+  if {$corners eq ""} {
+    set corners $::flow(corners)
+  }
+  set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $source] \n]
+  close $source
+  foreach corner $corners {
+    lassign $::flow(rc_scale,$corner) resistance_scale capacitance_scale
+    set where {}
+    if {[llength $corners] > 1} {
+      set where [list -corner $corner]
+    }
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)(.*)$} $line -> kind layer values]} {
+        set scaled [list -$kind $layer]
+        if {[regexp -- {-capacitance\s+(\S+)} $values -> value]} {
+          lappend scaled -capacitance [expr {$value * $capacitance_scale}]
+        }
+        if {[regexp -- {-resistance\s+(\S+)} $values -> value]} {
+          lappend scaled -resistance [expr {$value * $resistance_scale}]
+        }
+        set_layer_rc {*}$scaled {*}$where
+      }
+    }
+    set_wire_rc -signal -layers $::flow(signal_estimate_layers) {*}$where
+    set_wire_rc -clock -layers $::flow(clock_estimate_layers) {*}$where
+  }
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+}
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+      continue
+    }
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double($area) / $unit / $unit}]
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
+}
+
+# extraction runs once a corner with sky130A's rules for that corner, and each SPEF is read back to its scene.
+proc extract_corners {prefix {corners ""}} {
+  if {$corners eq ""} {
+    set corners $::flow(corners)
+  }
+  foreach corner $corners {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::flow(rc_rules,$corner)
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${prefix}_$corner.spef
+    } else {
+      read_spef ${prefix}_$corner.spef
+    }
+  }
+}
+
+# the RTL ties scan_out to 0 and the benches check it in every cycle, so each chain end reaches its port
+# through an AND with scan_en, which keeps the port at 0 outside shift.
+proc gate_scan_outputs {} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+  set count 0
+  foreach term [$block getBTerms] {
+    if {![string match scan_out* [$term getName]]} {
+      continue
+    }
+    set port_net [$term getNet]
+    set driver "NULL"
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "gate_scan_outputs: nothing drives [$term getName]"
+    }
+    set chain_end [odb::dbNet_create $block scan_chain_end_$count]
+    $driver disconnect
+    $driver connect $chain_end
+    set gate [odb::dbInst_create $block $master scan_out_gate_$count]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $enable
+    [$gate findITerm X] connect $port_net
+    incr count
+  }
+  puts "scan outputs: $count gated by scan_en"
+}
+
+proc drc_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set source [open $report]
+    foreach line [split [read $source] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr count
+      }
+    }
+    close $source
+  }
+  return $count
+}
+
+proc nanoseconds {seconds} {
+  if {abs($seconds) > 1.0} {
+    return "none"
+  }
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+# setup and hold by corner, in one line
+proc slack_summary {} {
+  set fields {}
+  foreach scene [sta::scenes] {
+    lappend fields "[$scene name] setup [nanoseconds [sta::worst_slack_scene $scene max]]\
+      ([nanoseconds [sta::total_negative_slack_scene_cmd $scene max]]) hold [nanoseconds [sta::worst_slack_scene $scene min]]\
+      ([nanoseconds [sta::total_negative_slack_scene_cmd $scene min]])"
+  }
+  return [join $fields ", "]
+}
+
+proc report_stage {stage} {
+  set report [open $::flow(reports)/[stage_number $stage]_$stage.txt w]
+  set cells [cell_area]
+  set core [core_area]
+  puts $report "instances [llength [[ord::get_db_block] getInsts]]"
+  puts $report [format "cell area %.0f um2 of core %.0f um2 (%.1f%%)" $cells $core [expr {100.0 * $cells / $core}]]
+  puts $report "worst slack (total negative slack) in ns: [slack_summary]"
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach check {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $check -scenes $corner -group_path_count 5 -format end
+      }
+      puts $report "== $corner $check"
+      puts $report $text
+      with_output_to_variable text {
+        report_checks -path_delay $check -scenes $corner -sort_by_slack -fields {slew capacitance fanout} -digits 3
+      }
+      puts $report $text
+    }
+  }
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  puts $report "== electrical"
+  puts $report $text
+  close $report
+  puts "[string toupper $stage]: [slack_summary]; cells [format %.0f $cells] um2, utilization [format %.1f [expr {100.0 * $cells / $core}]]%"
+}
