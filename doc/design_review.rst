@@ -27,8 +27,9 @@ Findings
        chosen road's mask from the store before edge 7. The SL0 position then
        came from the new class (frame N in class 3 with window 0x0100 and mask
        0x0380 gives p = 8, but the new mask 0x000E gives an empty AND).
-     - The match registers the lowest set bit of every road and superlayer at
-       edge 5, and the stores are read by the match alone.
+     - The match registers the hits and the lowest set bit of every road and
+       superlayer at edge 5, in a clock-gated register that then holds, and the
+       stores are read by the match alone.
      - ``+test=workload``
    * - DR-2
      - high
@@ -167,4 +168,25 @@ beats), the latency of 17 cycles against 18, the falling-edge read with more
 than 3 ns of slack after the 10% derate (an estimate on the typical SRAM view),
 the long one-cycle wires, the pin counts on the quad edges and in the 40 um
 channels, the scan chain counts, the outline under 7 mm² and the IR share of a
-quad, and found no fault in them.
+quad, and found no fault in them. The chain counts rested on the estimated flop
+counts. The first synthesis then gave the core domain of the top more flops
+than seven chains hold, and the top was given an eighth core chain (the
+specification, section Scan).
+
+Changes after the reviews
+-------------------------
+
+The RTL added the following to the AHB path. They are described in the
+specification, section Clocks and resets, and in the interface, section
+Registers, and are not findings of the reviews.
+
+* Address-phase holding registers without reset in the fabric, because write
+  data is sampled in the first cycle of the data phase while the request may
+  still wait for the previous acknowledge to fall.
+* An acknowledge synchronizer that resets to 1, so that after a fabric reset a
+  new request waits until the core has dropped an acknowledge that it still
+  holds.
+* A request that falls during a table access gets no acknowledge, because
+  after the fabric reset that caused it a new request may already be waiting.
+* The register block registers its idle, busy and count inputs once before use,
+  to keep them off the access decision path.

@@ -40,13 +40,14 @@ port                    dir  width  clock           edge   budget
 ``scan_clk``            in   1                      south  40 ns period
 ``test_mode``           in   1      static          south  none (case analysis)
 ``scan_en``             in   1      static          south  none (case analysis)
-``scan_in``             in   40     scan_clk        south  input 20 ns in ``shift``
-``scan_out``            out  40     scan_clk        south  output 20 ns in ``shift``
+``scan_in``             in   41     scan_clk        south  input 20 ns in ``shift``
+``scan_out``            out  41     scan_clk        south  output 20 ns in ``shift``
 ======================  ===  =====  ==============  =====  ==================================
 
 ``core_rst_n`` and ``fab_rst_n`` are active low. ``test_mode`` and ``scan_en``
-are 0 in functional use. Scan bits [8q+7:8q] belong to quad q and bits 32 to 39
-to the top (the specification, section Scan).
+are 0 in functional use. Scan bits [8q+7:8q] belong to quad q, bits 32 to 39 to
+the core chains of the top and bit 40 to its fabric chain (the specification,
+section Scan).
 
 Streams
 ~~~~~~~
@@ -107,13 +108,18 @@ The quad is driven as follows.
 
 * ``ring_load`` is high for one cycle, and the ring register takes
   ``ring_sl0`` to ``ring_sl3`` at the next edge. Bit i of ``ring_slS`` is local
-  segment i of superlayer S. On the same edge the current-track registers take
+  segment i of superlayer S. On the same edge the current-track registers of
+  each engine take the valid bit, the tag and the window starts computed from
   the next-track registers.
 * ``trk_load`` is high for one cycle, and the next-track registers take
   ``trk_valid``, ``trk_phi`` (phi_l), ``trk_off`` (the offset word) and
   ``trk_tag`` of all engines at the next edge. A valid bit of 0 means that the
-  engine has no track. The top issues ``trk_load`` for frame N+1 after the
-  ``ring_load`` of frame N and before the ``ring_load`` of frame N+1.
+  engine has no track. The top raises ``trk_load`` for frame N+1 in cycle s+4,
+  with s the cycle of its ``hit_sof`` (the specification, section Mask
+  schedule), so the quads load at edge s+5. This is after the ``ring_load`` of
+  frame N and before the ``ring_load`` of frame N+1. An aborting ``hit_sof``
+  raises ``trk_load`` in the same way, with every valid bit 0, also when RUN
+  is clear.
 * With ``mask_valid`` high, beat ``mask_beat`` of the store of engine
   ``mask_engine`` takes ``mask_data`` at the next edge. At ``ENGINES = 1`` a
   write with ``mask_engine`` 1 is ignored.
@@ -131,8 +137,23 @@ of the data phase. A taken transfer crosses to the core domain and is
 answered with ``ahb_hreadyout`` low until it ends. It ends either with OKAY
 (``ahb_hreadyout`` high, ``ahb_hresp`` low) or with the two-cycle ERROR
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with
-``ahb_hreadyout`` high). The number of wait states depends on the phase of the
-two clocks and is not fixed. An ERROR response changes nothing.
+``ahb_hreadyout`` high). The first cycle of the data phase is always a wait
+state. An ERROR response changes nothing.
+
+The number of wait states depends on the phase of the two clocks and is not
+fixed. A directed simulation at the clock periods of the specification gave the
+data phase lengths below, counted in fab_clk cycles up to and including the
+last cycle of the response. They are not limits, and a checker must not depend
+on them.
+
+================================  ==============
+transfer                          fab_clk cycles
+================================  ==============
+register access, OKAY             6 to 8
+table access, OKAY                8 to 10
+ERROR decided by the core         7 to 8
+ERROR while the core is in reset  3
+================================  ==============
 
 Address map
 ~~~~~~~~~~~
@@ -201,11 +222,14 @@ Responses
      - ERROR
    * - unmapped address, including register offsets that name no register
      - ERROR
-   * - any transfer while the synchronized core reset flag is set
+   * - any transfer with the synchronized core reset flag set in any of its
+       wait states, which includes every transfer whose data phase starts
+       before the flag falls
      - ERROR
 
 The synchronized core reset flag is set while the core is in reset and shortly
-after, as the specification, section Resets, describes.
+after, as the specification, section Resets, describes. A transfer whose wait
+states have all passed with the flag clear keeps its response.
 
 Registers
 ---------
@@ -267,6 +291,11 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
 * STATUS.BIST_DONE is set when a run ends and cleared when one starts.
 * STATUS.BIST_FAIL is the OR of the BIST_RESULT bits.
 * DROP_COUNT and ABORT_COUNT are cleared only by a core reset.
+* The register block registers the idle state, BIST busy, the drop increments
+  and the abort pulse once before use. STATUS.IDLE, STATUS.BIST_BUSY, the access
+  checks that depend on them and both counts therefore lag by one core cycle,
+  while BIST_DONE and BIST_FAIL do not. A read in the first core cycle after a
+  run ends can return BIST_BUSY and BIST_DONE both set, with IDLE clear.
 
 BIST macros
 ~~~~~~~~~~~
@@ -341,11 +370,11 @@ resource, or says that their order is free.
    * - BIST results and a new start
      - Results and BIST_DONE are kept until the next START, which clears them,
        or until a core reset.
-   * - A write that changes RUN, against ``hit_sof``
+   * - A write that changes RUN, against ``hit_sof`` or a track
      - RUN changes at a core edge after the transfer starts and before its OKAY.
-       A ``hit_sof`` on the pins before the transfer starts sees the old value,
-       one after the OKAY sees the new value, and for one in between the order
-       is free. Either way the frame is taken whole or ignored whole.
+       A ``hit_sof`` or track on the pins before the transfer starts sees the
+       old value, one after the OKAY sees the new value, and for one in between
+       the order is free. Either way the frame is taken whole or ignored whole.
    * - RUN set, before a ``hit_sof``
      - That ``hit_sof`` starts a frame without tracks. Tracks from its cycle on
        belong to the next frame.
@@ -368,17 +397,19 @@ resource, or says that their order is free.
      - The track belongs to the frame after the one that the aborting
        ``hit_sof`` starts.
    * - Core reset during an AHB transfer
-     - The transfer ends with ERROR. The state it might have changed is reset
-       anyway, and the tables are undefined.
+     - A transfer still in its wait states ends with ERROR, and one already in
+       its response keeps it. The state it might have changed is reset anyway,
+       and the tables are undefined.
    * - Fabric reset during an AHB transfer
      - A write may be done or not done, and no other word or register is
-       touched. A read is abandoned. A transfer right after the reset ends gets
-       wait states until the old handshake has finished, and then its normal
-       response.
+       touched. A read is abandoned. A table access that the core has started
+       is finished without an acknowledge. A transfer right after the reset
+       ends gets wait states until the core has dropped the acknowledge of the
+       old handshake, and then its normal response.
    * - Both resets together
-     - Both effects. After both have ended, a transfer gets ERROR while the
-       synchronized core reset flag is still set and its normal response after
-       that.
+     - Both effects. After both have ended, a transfer gets ERROR when the
+       synchronized core reset flag is still set in one of its wait states, and
+       its normal response otherwise.
    * - Counter increment and AHB read of the count
      - The read returns the count held at the core edge that samples it. An
        increment at that edge shows in the next read. Several drops in one cycle
@@ -390,9 +421,9 @@ resource, or says that their order is free.
    * - Mask store write and match of the previous frame on the same edge
      - The match takes the store contents from before the edge.
    * - ``trk_load`` and ``ring_load`` of a quad in the same cycle
-     - The current-track registers take the next-track registers from before the
-       edge, and the next-track registers take the new tracks. The top does not
-       issue both in one cycle.
+     - The current-track registers take what the next-track registers held
+       before the edge, and the next-track registers take the new tracks. The
+       top does not issue both in one cycle.
    * - Two AHB transfers
      - One is handled at a time. The next address phase waits while
        ``ahb_hreadyout`` is low, so accesses to one address take effect in

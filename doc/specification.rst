@@ -26,13 +26,13 @@ the interface document (Androsace-ZRF interface).
 =====================  ======  ============================================================
 unit                   level   function
 =====================  ======  ============================================================
-``zrf_engine``         quad    window start, window cut, match, choice, positions, fit
-``zrf_quad``           quad    ring register, next and current track registers, mask
-                               stores, engines
-``zrf_frame``          top     input register, intake control, frame register in five
-                               spine blocks of clock-gated word slots, ring buses
-``zrf_track_in``       top     track intake, quadrant sort, drop count, offset reads,
-                               track slots
+``zrf_engine``         quad    current-track registers, window start, window cut, match,
+                               choice, positions, fit
+``zrf_quad``           quad    ring register, next-track registers, mask stores, engines
+``zrf_frame``          top     input register, intake flag (from RUN), frame register in
+                               five spine blocks of clock-gated word slots, ring buses
+``zrf_track_in``       top     track intake under the intake flag, quadrant sort, drop
+                               count, offset reads, track slots
 ``zrf_mask_seq``       top     mask reads for the four pairs, beat schedule, class bank,
                                table access on the mask macros
 ``zrf_result_merge``   top     result collection and serialization
@@ -106,7 +106,9 @@ count goes up by one, the tracks of the aborted frame and those collected for
 the next frame are dropped and counted, and the frame that the aborting
 ``hit_sof`` starts has no tracks.
 
-Intake is controlled by CTRL.RUN, which is 0 after a core reset.
+Intake is controlled by CTRL.RUN, which is 0 after a core reset. The frame unit
+derives an intake flag from RUN and the ``hit_sof`` stream, and the track intake
+takes tracks only while that flag is set.
 
 * Setting RUN starts intake at the next ``hit_sof``. That ``hit_sof`` starts a
   frame without tracks, since none were collected before it, and tracks are
@@ -143,8 +145,10 @@ Each engine works on one track and one set of mask stores.
 Window
 ~~~~~~
 
-The window start of superlayer s is a signed number, computed from the track
-when it is loaded into the next-track registers::
+The window start of superlayer s is a signed number. The engine computes it
+from the next-track registers of the quad, and its current-track registers take
+it, with the valid bit and the tag, on the edge on which the ring register
+loads::
 
    w_s = floor(phi_l · N / 512) + N/8 + off_s − 8
 
@@ -153,8 +157,9 @@ where w_s + j lies outside 0 to N/2 − 1. The predicted segment is window bit 8
 The start is not clamped to the half ring, because a clamped window moves the
 hits away from the road masks, which are aligned to the predicted segment. Any
 construction that gives the same bits is allowed. The RTL pads the half ring with
-16 zeros at each end and limits the padded index to the range in which the
-window is all zeros.
+16 zeros at each end and stores the start in padded coordinates, w_s + 16. It
+clamps that index to 0 to N/2 + 16, which changes only starts whose window is
+all zeros, so a window beyond either end of the half ring reads 0.
 
 Match and choice
 ~~~~~~~~~~~~~~~~
@@ -170,6 +175,11 @@ The count of road r is the number of superlayers in which it is hit. The chosen
 road, best, has the largest count, ties going to the lowest r. The track is
 found when count[best] is 3 or more, and its pattern is hit[best] when found and
 4'b0000 otherwise.
+
+The match register is clock-gated and loads only at edge 5 (section Pipeline and
+latency) of a frame in which the engine has a track. It then holds until the
+next such frame, because the stores may take the beats of the next frame from
+edge 5 on while the choice and the positions still read it.
 
 Positions and fit
 ~~~~~~~~~~~~~~~~~
@@ -395,14 +405,23 @@ M5       ascending    read D
 One operation is issued each cycle to all collars at once, at addresses 0 to
 511. A 256-word macro ignores addresses 256 to 511, and its chip selects stay
 inactive there. A read reads port 0 and port 1 in the same cycle, and both
-captures are compared. A run takes 10 operations × 512 addresses × 6 backgrounds
-= 30,720 cycles, and a few more to drain the compare pipeline.
+captures are compared. The March takes 10 operations × 512 addresses × 6
+backgrounds = 30,720 cycles. Counted from the core cycle in which the start
+pulse of a START write is high (cycle 0), the controller is busy in cycles 1 to
+30,724. These are one cycle before the first operation, the 30,720 operations,
+and three cycles in which the last read passes the macro and its capture
+register to the compare. BIST_DONE and the final results are set from cycle
+30,725 on.
 
 Each collar keeps a fail flag and the first failing address. The first failing
-address is the address of the earliest operation in the run whose read data
-differs from the expected word on either port. Later failures change neither.
-Both are cleared when a run starts, and a macro that passed reports address 0.
-The results are kept until the next start or a core reset.
+address is the address of the word whose read data differs from the expected
+word on either port, in the first failing read of the run. Reads are ordered by
+background, then by element (M0 to M5), then by address in the order of the
+element, ascending in M0, M1, M2 and M5 and descending in M3 and M4. With
+several faulty words, the one read first in that order is reported, and later
+failures change neither the flag nor the address. Both are cleared when a run
+starts, and a macro that passed reports address 0. The results are kept until
+the next start or a core reset.
 
 Clocks and resets
 -----------------
@@ -429,16 +448,31 @@ synchronizer on it would let a transfer in the first cycle after reset complete
 while the slave is still held.
 
 The bridge turns each AHB transfer into a four-phase request and acknowledge.
-Address, size, write flag and write data sit in fabric registers that have no
-reset and load only when a request starts. Read data and the error flag sit in
-core registers that load when the access completes and hold while the
-acknowledge is high, and the fabric captures them into fabric registers (no
-reset) when it sees the synchronized acknowledge. Only the request flop (fabric)
-and the acknowledge flop (core) are reset, so neither reset can change a payload
-that the other side may be capturing. The raw ``core_rst_n`` clears the request
-flop asynchronously and sets a two-flop synchronizer in the fabric domain, and
-only that synchronized flag reaches the fabric state machine and ``ahb_hresp``.
-A new request waits for the synchronized acknowledge to be low.
+The fabric keeps the address phase of a transfer (``phase_addr_q``,
+``phase_size_q``, ``phase_write_q``) in registers without reset, and the write
+data in ``phase_wdata_q``, which loads in the first cycle of the data phase.
+These holding registers are needed because the write data is sampled in that
+cycle, while the request may still wait for the acknowledge of the previous
+transfer to fall. A new request waits for the synchronized acknowledge to be
+low. When it starts, the payload registers of the bridge take address, size,
+write flag and write data from the holding registers. They have no reset either
+and load at no other time. Read data and the error flag sit in core registers
+that load when the access completes and hold while the acknowledge is high, and
+the fabric captures them into fabric registers (no reset) when it sees the
+synchronized acknowledge.
+
+Apart from the synchronizers, only the request flop (fabric) and the
+acknowledge flop (core) of the bridge are reset, so neither reset can change a
+payload that the other side may be capturing. The raw ``core_rst_n`` clears the
+request flop asynchronously and sets a two-flop synchronizer in the fabric
+domain, and only that synchronized flag reaches the fabric state machine and
+``ahb_hresp``. While it is set every transfer gets ERROR, and one that is
+waiting for the core ends with ERROR. ``fab_rst_n`` sets the acknowledge
+synchronizer to 1, so after a fabric reset a new request waits until the core
+has dropped any acknowledge that it still holds. A request can also fall while
+the core is in a table access, which only a fabric reset causes. The core then
+finishes the access and gives no acknowledge, because the fabric may already
+have a new request waiting.
 
 Resets
 ~~~~~~
@@ -450,8 +484,8 @@ the AHB port starts afresh when both have ended.
                    core reset alone                       fabric reset alone
 =================  =====================================  ====================================
 clears             all core state: intake, frame and      the fabric state machine and the
-                   track slots, mask sequencer, quads,    request flop
-                   result merge, CTRL, the counts, BIST
+                   track slots, mask sequencer, quads,    request flop, and sets the
+                   result merge, CTRL, the counts, BIST   acknowledge synchronizer
                    state and results, the acknowledge
                    flop, and the fabric request flop
 keeps              the fabric payload registers           the core state, registers, counts,
@@ -460,8 +494,9 @@ tables             undefined                              unchanged, but a table
                                                           flight may be done or not done,
                                                           and no other word is touched
 AHB                every transfer ends with ERROR while   the transfer in progress is
-                   the reset lasts and for two fab_clk    abandoned, and the next waits for
-                   cycles after it                        the acknowledge to fall
+                   the reset lasts and for two fab_clk    abandoned, and the next waits
+                   cycles after it                        until the core has dropped its
+                                                          acknowledge
 results            those in flight are lost               continue
 =================  =====================================  ====================================
 
@@ -478,8 +513,10 @@ The minimum lengths follow from the paths that each reset must clear.
   seen the flag before the core leaves reset. The same 60 ns is more than six
   core clock cycles, well over the two cycles of the core reset synchronizer.
 * ``fab_rst_n`` must stay low for at least one fab_clk period with a rising
-  ``fab_clk`` edge inside it. The fabric holds only its state machine and the
-  request flop, and one edge sets both.
+  ``fab_clk`` edge inside it. It resets only the fabric state machine, the
+  request flop and the acknowledge synchronizer, all asynchronously. The
+  handshake with the core needs no longer reset, because a new request waits
+  for the acknowledge to fall.
 
 Modes
 -----
@@ -509,17 +546,22 @@ hand-off.
 chains                 count   ``scan_in`` / ``scan_out``     capacity (flops)
 =====================  ======  =============================  ==================
 quad q                 8       bits [8q+7:8q]                 5,600 a quad
-top, core domain       7       bits 32 to 38                  4,900
-top, fabric domain     1       bit 39                         700
+top, core domain       8       bits 32 to 39                  5,600
+top, fabric domain     1       bit 40                         700
 =====================  ======  =============================  ==================
 
-The 40 ``scan_in`` and 40 ``scan_out`` ports are on the south edge. In the RTL
+The first synthesis, which keeps every register, gives 3,834 scan flops a quad
+and 4,919 in the core domain of the top. A quad's flops are stitched into eight
+chains of 479 or 480. The top's core flops are more than seven chains of 700 can
+hold, so the top has eight core chains, and ``zrf_pkg`` sets ``TOP_CHAINS = 9``
+and ``SCAN_CHAINS = 41``. The flop counts must stay within the capacities above.
+
+The 41 ``scan_in`` and 41 ``scan_out`` ports are on the south edge. In the RTL
 the quad declares ``scan_in[QUAD_CHAINS-1:0]``, unread, and
 ``scan_out[QUAD_CHAINS-1:0]``, tied to 0. The top connects quad q's chains
-straight through to bits [8q+7:8q], and the top's bits 32 to 39 are unread and
+straight through to bits [8q+7:8q], and the top's bits 32 to 40 are unread and
 tied to 0. Clock gates are ``zrf_clock_gate`` with ``test_enable`` on
-``scan_en``. The flop counts of the quad and the top come from the first
-synthesis and must stay within the capacities above (not yet measured).
+``scan_en``.
 
 Floorplan
 ---------
@@ -591,7 +633,7 @@ level  side   ports                                               pins
 top    west   ``hit_*``, ``trk_*``, ``core_clk``, ``core_rst_n``  84
 top    east   ``res_*``                                           23
 top    north  ``ahb_*``, ``fab_clk``, ``fab_rst_n``               92
-top    south  ``scan_*``, ``test_mode``                           83
+top    south  ``scan_*``, ``test_mode``                           85
 quad   south  ``ring_*``, ``trk_*``, ``mask_valid``,              641
               ``mask_engine``, ``mask_beat``,
               ``mask_data[127:64]``, ``core_clk``, ``rst_n``,
