@@ -14,6 +14,7 @@ if {[file exists flow/lib/scan.tcl]} {
   source flow/lib/scan.tcl
   scan_stitch $flow(dir)/scan_chains.tsv $flow(scan_domains)
   gate_scan_outputs
+  global_connect
 } else {
   puts "PLACE: ********** flow/lib/scan.tcl is missing: no scan chains are stitched **********"
 }
