@@ -1,0 +1,70 @@
+# continuous integration
+
+CI_OUT = $(BUILD)/ci
+CI_CORES ?= 8
+
+CI_STEPS := \
+  bench-zrf_quad bench-zrf_top \
+  mutants-zrf_quad mutants-zrf_top \
+  flow-zrf_quad flow-zrf_top \
+  flow-check-zrf_quad flow-check-zrf_top \
+  equiv-zrf_quad equiv-zrf_top \
+  early-zrf_quad early-zrf_top \
+  floorplan-zrf_quad floorplan-zrf_top
+
+ci:
+	@BUILD=$(BUILD) scripts/ci_steps $(CI_STEPS)
+
+# a step that needs an earlier one to have passed
+ci_needs = test -f $(CI_OUT)/$(1).passed || { echo "not run: $(1) did not pass"; exit 1; }
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/signoff_$*
+
+ci-mutants-%:
+	@$(call ci_needs,bench-$*)
+	signoff run signoff/$*.toml --only mutants -j $(CI_CORES) --out $(CI_OUT)/mutants_$*
+
+# Each level is built through the finish stage, which writes the routed netlist, and the quad also
+# gives the views that the top needs. Until a level first routes, signoff/pending lists it open.
+ci_flow_goal = $(if $(filter zrf_quad,$(1)),views,finish)
+
+ci-flow-%:
+	@$(MAKE) --no-print-directory $(call ci_flow_goal,$*) DESIGN=$* || scripts/pending_lists $*:routing:opens
+
+# The later steps take whatever stage the flow reached, and fail where theirs is missing.
+ci-flow-check-%:
+	@rm -f $(BUILD)/$*/logs/timing_drt_*.log
+	@if [ -f $(call stage_file,$*,drt).odb ]; then $(MAKE) --no-print-directory timing-drt DESIGN=$* || true; fi
+	@BUILD=$(BUILD) scripts/flow_check $*
+
+ci-equiv-%:
+	@$(MAKE) --no-print-directory equiv DESIGN=$*
+
+ci-early-%:
+	@$(MAKE) --no-print-directory early DESIGN=$*
+
+ci-floorplan-%:
+	@BUILD=$(BUILD) scripts/floorplan_check $* || scripts/pending_lists floorplan_check
+
+# The project's own checks of the final layouts, for make signoff.
+own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks
+
+reset-xcheck:
+	BUILD=$(BUILD) scripts/reset_xcheck
+	BUILD=$(BUILD) scripts/reset_xcheck --netlist $(call stage_file,zrf_top,finish).v $(call stage_file,zrf_quad,finish).v
+
+collar-check:
+	scripts/collar_check $(call stage_file,zrf_top,finish).v $(BUILD)/zrf_quad/zrf_quad.lef
+
+flat-timing:
+	BUILD=$(BUILD) scripts/flat_timing
+
+clock-report:
+	BUILD=$(BUILD) scripts/clock_report
+
+floorplan-checks:
+	BUILD=$(BUILD) scripts/floorplan_check zrf_quad
+	BUILD=$(BUILD) scripts/floorplan_check zrf_top
+
+.PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks
