@@ -24,12 +24,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.433, "target_ns": 9.433},
-    {"port": "fab_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.433,
+      "target_ns": 9.433
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "zrf_tb",
     "files": [
@@ -43,13 +65,40 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=tables",
+      "+test=bist_clean",
+      "+test=bist_faults",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=run_control",
+      "+test=errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/zrf_model_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "zrf_quad"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "zrf_quad"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/zrf_top/setup.tcl", "sdc": ["constraints/zrf_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/zrf_top/setup.tcl",
+    "sdc": [
+      "constraints/zrf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,8 +8,18 @@
     "rtl/zrf_quad.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 9.433, "target_ns": 9.433}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.433,
+      "target_ns": 9.433
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "zrf_tb",
     "files": [
@@ -38,13 +48,36 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_quad0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=tables",
+      "+test=bist_clean",
+      "+test=bist_faults",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=run_control",
+      "+test=errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/zrf_model_pkg.sv",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "flow/zrf_quad/setup.tcl", "sdc": ["constraints/zrf_quad_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/zrf_quad/setup.tcl",
+    "sdc": [
+      "constraints/zrf_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
