@@ -41,6 +41,14 @@ zrf_quad_EQUIV_CONSTANTS := scan_en: 0
 
 -include flow/zrf_top/top.mk
 
+# The top is compared with the quads and SRAMs as boxes at their pins. Its scan outputs are left out,
+# because every chain end is gated with scan_en there while the RTL passes the quads' chains straight through.
+zrf_top_EQUIV_CLOCKS := core_clk fab_clk
+zrf_top_EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
+zrf_top_EQUIV_LIBS = $(TOP_SRAM_LIBS)
+zrf_top_EQUIV_BLACKBOXES := zrf_quad
+zrf_top_EQUIV_REMOVE_PORTS := scan_out
+
 LEVELS ?= zrf_quad $(TOP_LEVELS)
 STAGES := floorplan place cts grt drt eco finish
 ALL_STAGES := synth $(STAGES)
@@ -130,11 +138,28 @@ $(ALL_STAGES): %:
 views: finish
 	@$(MAKE) --no-print-directory $(BUILD)/$(DESIGN)/views.done $(BUILD)/$(DESIGN)/08_finish.gds
 
-# the last netlist of the flow against the RTL
-equiv:
-	@EQUIV_CLOCKS="$($(DESIGN)_EQUIV_CLOCKS)" EQUIV_CONSTANTS="$($(DESIGN)_EQUIV_CONSTANTS)" THREADS=$(THREADS) \
-	  $(EQUIV_CHECK) $(DESIGN) $(lastword $(wildcard $(foreach stage,$(ALL_STAGES),$(call stage_file,$(DESIGN),$(stage)).v))) \
-	  $(call rtl_files,$(DESIGN))
+# The last netlist of the flow is that of the latest stage of the current run, whose files are each
+# no older than the stage before. A database short of the finish stage gets its netlist written first.
+equiv_stage_files = $(foreach stage,$(ALL_STAGES),$(call stage_file,$(DESIGN),$(stage)).$(if $(filter synth,$(stage)),v,odb))
+
+equiv: $($(DESIGN)_EQUIV_LIBS)
+	@last=""; \
+	for file in $(equiv_stage_files); do \
+	  [[ -f $$file && ( -z $$last || ! $$file -ot $$last ) ]] || break; \
+	  last=$$file; \
+	done; \
+	[[ -n $$last ]] || { echo "equiv: $(DESIGN) has no netlist in $(BUILD)"; exit 1; }; \
+	netlist=$${last%.*}.v; \
+	if [[ $$last == *.odb && ! $$netlist -nt $$last ]]; then \
+	  stage=$${last##*/}; stage=$${stage#*_}; stage=$${stage%.odb}; \
+	  mkdir -p $(BUILD)/$(DESIGN)/logs; \
+	  DESIGN=$(DESIGN) STAGE=netlist NETLIST_STAGE=$$stage $(PNR_RUN) flow/lib/netlist.tcl \
+	    > $(BUILD)/$(DESIGN)/logs/netlist_$$stage.log 2>&1 || { tail -20 $(BUILD)/$(DESIGN)/logs/netlist_$$stage.log; exit 1; }; \
+	fi; \
+	EQUIV_CLOCKS="$($(DESIGN)_EQUIV_CLOCKS)" EQUIV_CONSTANTS="$($(DESIGN)_EQUIV_CONSTANTS)" \
+	  EQUIV_LIBS="$($(DESIGN)_EQUIV_LIBS)" EQUIV_BLACKBOXES="$($(DESIGN)_EQUIV_BLACKBOXES)" \
+	  EQUIV_REMOVE_PORTS="$($(DESIGN)_EQUIV_REMOVE_PORTS)" THREADS=$(THREADS) \
+	  $(EQUIV_CHECK) $(DESIGN) $$netlist $(call rtl_files,$(DESIGN))
 
 image:
 	@mkdir -p $(BUILD)/$(DESIGN)/reports
@@ -148,8 +173,118 @@ $(LEVELS): %:
 
 all: $(LEVELS)
 
-signoff: all
-	@for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; exit $${status:-0}
+# Sign-off rebuilds every level to GDS, quad first, runs the sign-off command on one level at a time
+# and then the project's own checks. Every step runs even after a failure, and the summary gives each
+# result. A level passes only with the verdict PASS, since OPEN leaves items pending. SIGNOFF_ARGS can
+# add options to the command, such as --only for a partial run, whose verdict then fails the step.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := reset-xcheck collar-check flat-timing clock-report floorplan-checks
+SIGNOFF_STEPS := $(addprefix build-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix run-,$(LEVELS)) \
+  $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)/steps
+	@rm -f $(SIGNOFF_OUT)/summary
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; \
+	    failed=$$((failed + 1)); \
+	    tail -n 30 $(SIGNOFF_OUT)/steps/$$step.log | sed 's/^/  | /'; \
+	  fi; \
+	  printf '%-24s %-4s %6d s\n' $$step $$result $$((SECONDS - start)) | tee -a $(SIGNOFF_OUT)/summary; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_OUT)/summary; \
+	[[ $$failed -eq 0 ]]
+
+signoff-build-%:
+	$(MAKE) --no-print-directory $*
+
+signoff-equiv-%:
+	$(MAKE) --no-print-directory equiv DESIGN=$*
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(THREADS) $(SIGNOFF_ARGS)
+	@python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PASS")' \
+	  $(SIGNOFF_OUT)/$*/report.json
+
+$(addprefix signoff-,$(OWN_CHECKS)): signoff-%:
+	$(MAKE) --no-print-directory $*
+
+signoff-scan-shift-zrf_quad:
+	scripts/scan_shift.tcl -top zrf_quad -netlist $(call stage_file,zrf_quad,finish).v \
+	  -chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
+
+signoff-scan-shift-zrf_top:
+	scripts/scan_shift.tcl -top zrf_top -netlist $(call stage_file,zrf_top,finish).v \
+	  -chains $(BUILD)/zrf_top/scan_chains.tsv -quad_netlist $(call stage_file,zrf_quad,finish).v \
+	  -quad_chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
+
+# Hand-off views in one folder. The flow's results are copied, and the constraints of each mode are
+# written from the final database, where the port budgets that follow the clock tree take their values.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+MODES := $(sort $(foreach level,$(LEVELS),$($(level)_MODES)))
+
+$(HANDOFF)/%.gds: $(BUILD)/%/08_finish.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(BUILD)/%/08_finish.odb
+	@mkdir -p $(@D)
+	cp $(call stage_file,$*,finish).v $@
+
+$(HANDOFF)/%_scan_chains.tsv: $(BUILD)/%/08_finish.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/scan_chains.tsv $@
+
+$(HANDOFF)/%.lef: $(BUILD)/%/views.done
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/$*.lef $@
+
+define corner_views
+$$(HANDOFF)/%_$(1).lib: $$(BUILD)/%/views.done
+	@mkdir -p $$(@D)
+	cp $$(BUILD)/$$*/$$*_$(1).lib $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call corner_views,$(corner))))
+
+# extraction at the slow and fast corners comes from the finish stage, the typical one from the views
+$(HANDOFF)/%_slow.spef: $(BUILD)/%/08_finish.odb
+	@mkdir -p $(@D)
+	cp $(call stage_file,$*,finish)_slow.spef $@
+
+$(HANDOFF)/%_fast.spef: $(BUILD)/%/08_finish.odb
+	@mkdir -p $(@D)
+	cp $(call stage_file,$*,finish)_fast.spef $@
+
+$(HANDOFF)/%_typical.spef: $(BUILD)/%/views.done
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/views_typical.spef $@
+
+define mode_constraints
+$$(HANDOFF)/%_$(1).sdc: $$(BUILD)/%/08_finish.odb flow/lib/sdc.tcl $$(wildcard constraints/*.sdc)
+	@mkdir -p $$(@D)
+	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ $$(PNR_RUN) flow/lib/sdc.tcl > $$(BUILD)/$$*/logs/sdc_$(1).log 2>&1 \
+	  || { tail -20 $$(BUILD)/$$*/logs/sdc_$(1).log; exit 1; }
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
+
+$(HANDOFF)/bist_register_map.rst: doc/interface.rst
+	@mkdir -p $(@D)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.search(r"^Registers\n-+\n.*?(?=^\S[^\n]*\n-+\n|\Z)", text, re.M | re.S); \
+	  found or sys.exit("no section Registers in " + sys.argv[1]); print(found.group(0).rstrip())' $< > $@
+
+handoff_files = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level), \
+  .gds .lef .v _scan_chains.tsv $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$($(level)_MODES),_$(mode).sdc))) $(HANDOFF)/bist_register_map.rst
+
+handoff: $(handoff_files)
+	cd $(HANDOFF) && sha256sum $(notdir $(handoff_files)) > SHA256SUMS
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN)
@@ -159,4 +294,4 @@ FORCE:
 # project checks
 -include scripts/ci.mk
 
-.PHONY: all clean early equiv image signoff views FORCE $(ALL_STAGES) $(LEVELS)
+.PHONY: all clean early equiv handoff image signoff views FORCE $(ALL_STAGES) $(LEVELS)
