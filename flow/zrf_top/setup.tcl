@@ -1,0 +1,87 @@
+# constraints
+set flow(sdc) constraints/zrf_top_func.sdc
+set flow(modes) {
+  func constraints/zrf_top_func.sdc
+  bist constraints/zrf_top_bist.sdc
+  shift constraints/zrf_top_shift.sdc
+}
+set flow(free_inputs) {scan_en}
+
+# The SRAMs come in as run-time views under the build folder: Liberty
+# without the 0.04 ns pin slew limit, and LEF with antenna gate areas on the
+# inputs. The quads come in as the views of their own flow.
+set flow(views) $flow(dir)/views
+set flow(srams) {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+foreach sram $flow(srams) {
+  lappend flow(extra_lefs) $flow(views)/$sram.lef
+}
+lappend flow(extra_lefs) $::env(FLOW_BUILD)/zrf_quad/zrf_quad.lef
+foreach corner {slow typical fast} {
+  foreach sram $flow(srams) {
+    lappend flow(liberty,$corner) $flow(views)/${sram}_TT_1p8V_25C.lib
+  }
+  lappend flow(liberty,$corner) $::env(FLOW_BUILD)/zrf_quad/zrf_quad_$corner.lib
+}
+
+# floorplan
+set flow(place_site) unithd
+set flow(die_width) 3490.0
+set flow(die_height) 1745.0
+set flow(core_margin_x) 10.12
+set flow(core_margin_y) 10.88
+set flow(channel_width) 40.0
+set flow(west_strip) 60.0
+set flow(east_strip_min) 30.0
+set flow(south_edge_strip) 50.0
+set flow(spine_strip) 260.0
+set flow(north_strip) 160.0
+set flow(north_edge_strip_min) 40.0
+set flow(macro_halo) 5.0
+set flow(collar_reach) 40.0
+set flow(capture_reach) 25.0
+set flow(block_grid) {x 0.92 y 0.68}
+set flow(flush_distance) 20.0
+set flow(sram_top_pitch) 6.9
+set flow(sram_top_offset) 0.8
+set flow(tap_distance) 14
+set flow(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+set flow(horizontal_pin_layer) met3
+set flow(vertical_pin_layer) met2
+set flow(horizontal_pin_size) {1.0 0.3}
+set flow(vertical_pin_size) {0.28 1.0}
+set flow(pin_spacing) 2.04
+set flow(pin_edge_clearance) 10.0
+
+# power grid
+set flow(power_net) VDD
+set flow(ground_net) VSS
+set flow(rail_width) 0.48
+set flow(met4_width) 1.6
+set flow(met4_pitch) 27.14
+set flow(strap_width) 3.0
+set flow(strap_pitch) 100.0
+set flow(met5_spacing) 1.6
+
+# placement
+set flow(place_density) 0.5
+set flow(scan_domains) {
+  {core u_core_clock_mux* 32 8}
+  {fabric u_fab_clock_mux* 40 1}
+}
+set flow(signal_estimate_layers) {met2 met3}
+set flow(clock_estimate_layers) {met3 met4}
+
+# clock tree
+set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
+set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set flow(setup_margin) 0.05
+set flow(hold_margin) 0.1
+
+# routing
+set flow(signal_layers) met1-met5
+set flow(clock_layers) met3-met5
+set flow(route_adjustments) {met1 0.35 met2 0.2 met3 0.1 met4 0.05 met5 0.1}
+set flow(diode_cell) sky130_fd_sc_hd__diode_2
+
+# finish
+set flow(fill_cells) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
