@@ -187,7 +187,14 @@ module zrf_mask_seq
     end
   end
 
-  assign mask_table_rdata = capture0[table_macro_q];
+  // Each macro row is selected on its own side of the quad row first, so that only one word of
+  // read data crosses it; the keep holds that split through synthesis.
+  (* keep *) logic [31:0] row_a_rdata;
+  (* keep *) logic [31:0] row_b_rdata;
+
+  assign row_a_rdata = capture0[{table_macro_q[2:1], 1'b0}];
+  assign row_b_rdata = capture0[{table_macro_q[2:1], 1'b1}];
+  assign mask_table_rdata = table_macro_q[0] ? row_b_rdata : row_a_rdata;
 
   // store writes aligned with the capture registers
   logic [3:0]      address_valid_q;
