@@ -190,3 +190,98 @@ Registers, and are not findings of the reviews.
   after the fabric reset that caused it a new request may already be waiting.
 * The register block registers its idle, busy and count inputs once before use,
   to keep them off the access decision path.
+
+Second review
+-------------
+
+The second review worked from the requirements, the specification and the
+interface alone, with most weight on the changes listed above. Each finding is
+given with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - medium
+     - ``u_offset_table`` is turned by 90 degrees, so its met4 supply stripes,
+       which run north to south in R0 like those of the other macros, run east
+       to west. The top's met5 straps also run east to west and lie parallel to
+       them, and the top may not add met4 over the macro. No strap crosses a
+       stripe, so the 14 mW macro joins the grid only where a strap happens to
+       lie on a stripe, which the pitch rule does not arrange, and the check
+       for an unconnected supply fails.
+     - Four more met5 straps lie on the turned table's east-west met4 stripes, placed from the macro's own pin shapes by the grid script (flow/zrf_top/grid.tcl).
+     - check_power_grid in the floorplan stage, and the sign-off grid and macros checks of the top
+   * - DR-18
+     - low
+     - A frame starts with ``hit_sof`` in cycle a while RUN is set. Two CTRL
+       writes clear RUN at edge a+1 and set it again at edge a+14. Nothing in
+       the documents keeps them further apart, and the shortest register data
+       phase of the interface is 6 fab_clk cycles (12.7 core cycles). A
+       ``hit_sof`` follows in cycle a+15 in place of word 15, tracks arrive in
+       cycles a+15 to a+30, and a full frame starts in cycle a+31. By the rule
+       for setting RUN, the ``hit_sof`` in cycle a+15 starts a frame, so those
+       tracks belong to the frame at a+31 and give results. By the rule for a
+       frame that finishes after RUN was cleared, and by the interface row for
+       it, no frame starts, so intake begins at a+31 and the tracks are
+       ignored. The documents give both outcomes.
+     - The specification now judges each ``hit_sof`` by RUN in its own cycle, so the ``hit_sof`` at a+15 starts a frame and aborts the finishing one, which is what the intake logic does.
+     - no directed run yet (listed as open in README)
+   * - DR-19
+     - low
+     - The quad's ``scan_in`` and ``scan_out`` budgets are 5.0 ns on its clock
+       port, which carries scan_clk (40 ns) in ``shift``, so the quad's
+       sign-off allows about 34.7 ns between a scan pin and its flop. The top
+       wires these pins straight to its south ports, whose budgets are 20 ns
+       each way in ``shift``, and that leaves about 19.7 ns for the top's wire
+       and the quad's path together. A quad path of 25 ns passes the quad's
+       sign-off and fails the flat shift timing. The 5.0 ns figure was derived
+       for a top register and a one-cycle wire, which the scan paths do not
+       have.
+     - None in the quad, whose scan budgets are looser than the top's ports. The scan paths are judged across both levels.
+     - scripts/flat_timing in shift mode at ss and ff
+   * - DR-20
+     - low
+     - The interface puts the 0.3 ns setup uncertainty into the 5.0 ns that the
+       top takes of each quad path and says that the quad keeps 4.4 ns. The
+       quad's own sign-off applies the 0.3 ns again, as the targets require in
+       every mode, so it allows 9.433 − 5.0 − 0.3 = 4.13 ns. A ``ring_sl3``
+       input that reaches its register in 4.3 ns, setup included, meets the
+       documented budget and fails the quad's sign-off by 0.17 ns. The outputs
+       lose the same 0.3 ns.
+     - The interface now gives the 4.13 ns that the quad keeps. Counting the uncertainty twice is conservative.
+     - quad sign-off slack check; scripts/flat_timing
+   * - DR-21
+     - low
+     - The south edge of the quad carries 642 pins, not the 641 of the pin
+       table: 465 for ``ring_*``, 89 for ``trk_*``, 69 for ``mask_valid``,
+       ``mask_engine``, ``mask_beat`` and ``mask_data[127:64]``, 2 for
+       ``core_clk`` and ``rst_n``, and 17 for ``scan_en``, ``scan_in`` and
+       ``scan_out``. The mean pitch is then 1.090 um, which still clears the
+       0.92 um of met4.
+     - Pin table corrected to 642.
+     - doc/specification.rst, section Floorplan
+   * - DR-22
+     - low
+     - The last row of the interface response table says that ERROR under reset
+       includes every transfer whose data phase starts before the synchronized
+       core reset flag falls. A register read that ends with OKAY 200 ns before
+       ``core_rst_n`` falls also started before the flag fell, so a checker
+       written from that row expects ERROR for it. The first part of the row
+       and the specification (section Resets) give OKAY.
+     - The response table now says that a transfer which has already ended keeps its response.
+     - resets run (core reset in each phase of a transfer)
+
+The second review found no fault in the unclamped window and its clamp in
+padded coordinates, the six backgrounds and the length of the March, the fit
+weights (recomputed from the radii), the tables left undefined by a core reset,
+the counts of the 41 chains, the holding and payload registers of the bridge,
+the acknowledge synchronizer that resets to 1, the abandoned table access, the
+one-cycle lag of STATUS and the counts, the mask schedule under aborts and the
+minimum reset lengths.

@@ -100,9 +100,12 @@ In ``shift`` the ``core_clk`` port carries scan_clk.
 
 The budgets come from the top's side of each path. A top register or the top's
 capture register, a one-cycle wire across the die (1.5 to 2 ns of repeated wire,
-as estimated before placement) and the clock uncertainty take up to 5.0 ns. The
-quad keeps 4.4 ns, in which each input reaches a register through at most a
-load enable and each output is driven from a register.
+as estimated before placement) take up to 5.0 ns. The quad's own sign-off
+applies the 0.3 ns setup uncertainty again, so the quad keeps 4.13 ns, in which
+each input reaches a register through at most a load enable or a small decode
+into a clock-gate enable, and each output is driven from a register. Counting
+the uncertainty on both sides is conservative, and flat timing across both
+levels judges the real paths.
 
 The quad is driven as follows.
 
@@ -223,8 +226,7 @@ Responses
    * - unmapped address, including register offsets that name no register
      - ERROR
    * - any transfer with the synchronized core reset flag set in any of its
-       wait states, which includes every transfer whose data phase starts
-       before the flag falls
+       wait states (a transfer that has already ended keeps its response)
      - ERROR
 
 The synchronized core reset flag is set while the core is in reset and shortly

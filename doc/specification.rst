@@ -119,6 +119,10 @@ takes tracks only while that flag is set.
 * While intake is off, ``hit_sof`` and tracks are ignored and not counted. The
   one exception is a frame that is still finishing after RUN was cleared. A
   ``hit_sof`` before its word 15 aborts it as above.
+* Each ``hit_sof`` is judged by RUN in its own cycle. When RUN has been set
+  again while a frame started before the clear is still finishing, the next
+  ``hit_sof`` starts a frame (aborting the finishing frame if it comes before
+  word 15), and tracks are taken from its cycle on.
 
 A track on ``trk_valid`` and ``trk_data`` in any cycle from one accepted
 ``hit_sof`` up to the cycle before the next belongs to the frame that the next
@@ -634,7 +638,7 @@ top    west   ``hit_*``, ``trk_*``, ``core_clk``, ``core_rst_n``  84
 top    east   ``res_*``                                           23
 top    north  ``ahb_*``, ``fab_clk``, ``fab_rst_n``               92
 top    south  ``scan_*``, ``test_mode``                           85
-quad   south  ``ring_*``, ``trk_*``, ``mask_valid``,              641
+quad   south  ``ring_*``, ``trk_*``, ``mask_valid``,              642
               ``mask_engine``, ``mask_beat``,
               ``mask_data[127:64]``, ``core_clk``, ``rst_n``,
               ``scan_*``
@@ -642,7 +646,7 @@ quad   north  ``mask_data[63:0]``                                 64
 quad   east   ``res_*``                                           46
 =====  =====  ==================================================  =====
 
-The 641 pins on the south edge of a 700 um quad need an average pitch of
+The 642 pins on the south edge of a 700 um quad need an average pitch of
 1.09 um, which is more than the 0.92 um track pitch of met4.
 
 Power grid
