@@ -41,6 +41,26 @@ if {$check eq "sdc"} {
   }
   set count 0
   regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count
+
+  # The timer lists an input port that drives nothing (ahb_htrans[0], which AHB-Lite needs only to tell
+  # NONSEQ from SEQ) as an unconstrained end. Such a port is counted apart, and only after its net has been
+  # seen to have no load.
+  set unread {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL" || [$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend unread $name
+    }
+  }
+  set count [expr {$count - [llength $unread]}]
+  if {[llength $unread] > 0} {
+    puts "CHECKED sdc $mode: input ports that drive nothing: $unread"
+  }
   if {$count > 0} {
     fault constrained:unconstrained/$mode "$count unconstrained endpoints in $mode"
     puts [string range $text 0 2000]
