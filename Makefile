@@ -118,10 +118,11 @@ timing-%:
 	  grep -h "^TIMING" $(BUILD)/$(DESIGN)/logs/timing_$*_$$mode.log; \
 	done
 
-# views of a hardened level: GDS, abstract, Liberty for each corner, netlist
+# views of a hardened level: GDS, abstract, Liberty for each corner, netlist. The LEF paths are made absolute,
+# since the reader takes a relative one from the DEF's folder and would place a turned macro by a dummy abstract.
 $(BUILD)/%/08_finish.gds: $(BUILD)/%/08_finish.odb
 	klayout -zz -r flow/lib/gds_merge.py -rd layout_def=$(BUILD)/$*/08_finish.def -rd out=$@ \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $($*_LEFS)" -rd gds="$(CELL_GDS) $($*_GDS)" -rd tech=$(LAYER_TECH) -rd top=$* \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $($*_LEFS))" -rd gds="$(abspath $(CELL_GDS) $($*_GDS))" -rd tech=$(LAYER_TECH) -rd top=$* \
 	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 $(BUILD)/%/views.done: $(BUILD)/%/08_finish.odb

@@ -46,10 +46,25 @@ set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports fab_rst_n]
 
 # The bridge joins the fabric and core trees, which both carry scan_clk in
-# shift mode but are not balanced against each other. Every flop takes its
-# scan input, so the crossings carry no data and keep no hold check.
+# shift mode but are not balanced against each other. No path across the
+# bridge carries data in shift, so the four crossings keep no hold check.
+# Chains never leave their clock domain, so no scan path crosses either.
+
+# Payload into the core registers. Every register that the payload reaches
+# is a scan flop with scan_en held at 1, so it takes its scan input and not
+# the payload, and each clock gate there passes its clock on scan_en alone.
 set_false_path -hold -from [get_cells {u_ahb.bridge_addr* u_ahb.bridge_write* u_ahb.bridge_size* u_ahb.bridge_wdata*}] \
   -to [get_cells u_regs.*]
+
+# Request into the core synchronizer. Its first stage is no scan flop, but it
+# feeds only the second stage, which takes its scan input while scan_en is 1,
+# so nothing that the first stage captures reaches a chain.
 set_false_path -hold -from [get_cells u_ahb.bridge_req*] -to [get_cells u_regs.u_request_sync.stage1_q*]
+
+# Acknowledge into the fabric synchronizer, by the same argument: its first
+# stage feeds only a second stage that takes its scan input in shift.
 set_false_path -hold -from [get_cells u_regs.bridge_ack*] -to [get_cells u_ahb.u_ack_sync.stage1_q*]
+
+# Read data and error into the fabric registers, which are scan flops taking
+# their scan inputs while scan_en is 1.
 set_false_path -hold -from [get_cells {u_regs.bridge_rdata* u_regs.bridge_error*}] -to [get_cells u_ahb.*]

@@ -567,6 +567,16 @@ straight through to bits [8q+7:8q], and the top's bits 32 to 40 are unread and
 tied to 0. Clock gates are ``zrf_clock_gate`` with ``test_enable`` on
 ``scan_en``.
 
+In ``shift`` both clock trees carry ``scan_clk``, but the fabric and core trees
+are not balanced against each other, so the four bridge crossings (payload into
+the core registers, request into the core synchronizer, acknowledge into the
+fabric synchronizer, read data and error into the fabric registers) have no hold
+check in that mode. None of them can carry data in shift. Every register that
+they reach is a scan flop, which takes its scan input while ``scan_en`` is held
+at 1, and the first stage of a synchronizer, which is no scan flop, feeds only a
+second stage that takes its scan input. Chains never leave their clock domain,
+so the functional path between the domains is not a shift path.
+
 Floorplan
 ---------
 

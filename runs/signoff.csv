@@ -2,15 +2,15 @@ name,figure,value
 zrf_quad,bench_cycles,1945
 zrf_quad,bench_latency_cycles,17
 zrf_quad,bench_tracks_per_frame,8
-zrf_quad,cell_area_um2,176699
-zrf_quad,core_area_um2,253537
-zrf_quad,die_area_um2,264527
+zrf_quad,cell_area_um2,176781
+zrf_quad,core_area_um2,252724
+zrf_quad,die_area_um2,263424
 zrf_quad,excepted_endpoints,0
 zrf_quad,exceptions,2
-zrf_quad,hold_slack_ns,0.113285
+zrf_quad,hold_slack_ns,0.109177
 zrf_quad,period_ns,9.433
-zrf_quad,power_mw,9.04475
-zrf_quad,setup_slack_ns,0.720223
+zrf_quad,power_mw,9.28949
+zrf_quad,setup_slack_ns,0.726938
 zrf_quad,synth_cells,13582
 zrf_quad,timed_endpoints,15590
-zrf_quad,wire_length_um,782557
+zrf_quad,wire_length_um,752153

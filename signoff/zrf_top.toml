@@ -1,5 +1,6 @@
 include = "signoff/zrf_top.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/zrf_top/01_synth.v"
@@ -127,45 +128,43 @@ reason = "the SRAM characterization ends at 0.04 ns of input slew"
 # met5 strap ends on the west and east edges
 [power]
 sources.VDD = [
-  ["met5", 1.0, 67.48], ["met5", 3489.0, 67.48],
-  ["met5", 1.0, 167.48], ["met5", 3489.0, 167.48],
-  ["met5", 1.0, 267.48], ["met5", 3489.0, 267.48],
-  ["met5", 1.0, 367.48], ["met5", 3489.0, 367.48],
-  ["met5", 1.0, 461.83], ["met5", 3489.0, 461.83],
-  ["met5", 1.0, 467.48], ["met5", 3489.0, 467.48],
-  ["met5", 1.0, 567.48], ["met5", 3489.0, 567.48],
-  ["met5", 1.0, 667.48], ["met5", 3489.0, 667.48],
-  ["met5", 1.0, 767.48], ["met5", 3489.0, 767.48],
-  ["met5", 1.0, 867.48], ["met5", 3489.0, 867.48],
-  ["met5", 1.0, 967.48], ["met5", 3489.0, 967.48],
-  ["met5", 1.0, 1067.48], ["met5", 3489.0, 1067.48],
-  ["met5", 1.0, 1133.67], ["met5", 3489.0, 1133.67],
-  ["met5", 1.0, 1167.48], ["met5", 3489.0, 1167.48],
-  ["met5", 1.0, 1267.48], ["met5", 3489.0, 1267.48],
-  ["met5", 1.0, 1367.48], ["met5", 3489.0, 1367.48],
-  ["met5", 1.0, 1467.48], ["met5", 3489.0, 1467.48],
-  ["met5", 1.0, 1567.48], ["met5", 3489.0, 1567.48],
-  ["met5", 1.0, 1667.48], ["met5", 3489.0, 1667.48],
+  ["met5", 1.0, 60.88], ["met5", 3289.0, 60.88],
+  ["met5", 1.0, 160.88], ["met5", 3289.0, 160.88],
+  ["met5", 1.0, 260.88], ["met5", 3289.0, 260.88],
+  ["met5", 1.0, 360.88], ["met5", 3289.0, 360.88],
+  ["met5", 1.0, 454.93], ["met5", 3289.0, 454.93],
+  ["met5", 1.0, 460.88], ["met5", 3289.0, 460.88],
+  ["met5", 1.0, 560.88], ["met5", 3289.0, 560.88],
+  ["met5", 1.0, 660.88], ["met5", 3289.0, 660.88],
+  ["met5", 1.0, 760.88], ["met5", 3289.0, 760.88],
+  ["met5", 1.0, 860.88], ["met5", 3289.0, 860.88],
+  ["met5", 1.0, 960.88], ["met5", 3289.0, 960.88],
+  ["met5", 1.0, 1060.88], ["met5", 3289.0, 1060.88],
+  ["met5", 1.0, 1126.77], ["met5", 3289.0, 1126.77],
+  ["met5", 1.0, 1160.88], ["met5", 3289.0, 1160.88],
+  ["met5", 1.0, 1260.88], ["met5", 3289.0, 1260.88],
+  ["met5", 1.0, 1360.88], ["met5", 3289.0, 1360.88],
+  ["met5", 1.0, 1460.88], ["met5", 3289.0, 1460.88],
+  ["met5", 1.0, 1560.88], ["met5", 3289.0, 1560.88],
 ]
 sources.VSS = [
-  ["met5", 1.0, 17.48], ["met5", 3489.0, 17.48],
-  ["met5", 1.0, 117.48], ["met5", 3489.0, 117.48],
-  ["met5", 1.0, 217.48], ["met5", 3489.0, 217.48],
-  ["met5", 1.0, 317.48], ["met5", 3489.0, 317.48],
-  ["met5", 1.0, 417.48], ["met5", 3489.0, 417.48],
-  ["met5", 1.0, 458.43], ["met5", 3489.0, 458.43],
-  ["met5", 1.0, 517.48], ["met5", 3489.0, 517.48],
-  ["met5", 1.0, 617.48], ["met5", 3489.0, 617.48],
-  ["met5", 1.0, 717.48], ["met5", 3489.0, 717.48],
-  ["met5", 1.0, 817.48], ["met5", 3489.0, 817.48],
-  ["met5", 1.0, 917.48], ["met5", 3489.0, 917.48],
-  ["met5", 1.0, 1017.48], ["met5", 3489.0, 1017.48],
-  ["met5", 1.0, 1117.48], ["met5", 3489.0, 1117.48],
-  ["met5", 1.0, 1137.07], ["met5", 3489.0, 1137.07],
-  ["met5", 1.0, 1217.48], ["met5", 3489.0, 1217.48],
-  ["met5", 1.0, 1317.48], ["met5", 3489.0, 1317.48],
-  ["met5", 1.0, 1417.48], ["met5", 3489.0, 1417.48],
-  ["met5", 1.0, 1517.48], ["met5", 3489.0, 1517.48],
-  ["met5", 1.0, 1617.48], ["met5", 3489.0, 1617.48],
-  ["met5", 1.0, 1717.48], ["met5", 3489.0, 1717.48],
+  ["met5", 1.0, 10.88], ["met5", 3289.0, 10.88],
+  ["met5", 1.0, 110.88], ["met5", 3289.0, 110.88],
+  ["met5", 1.0, 210.88], ["met5", 3289.0, 210.88],
+  ["met5", 1.0, 310.88], ["met5", 3289.0, 310.88],
+  ["met5", 1.0, 410.88], ["met5", 3289.0, 410.88],
+  ["met5", 1.0, 451.53], ["met5", 3289.0, 451.53],
+  ["met5", 1.0, 510.88], ["met5", 3289.0, 510.88],
+  ["met5", 1.0, 610.88], ["met5", 3289.0, 610.88],
+  ["met5", 1.0, 710.88], ["met5", 3289.0, 710.88],
+  ["met5", 1.0, 810.88], ["met5", 3289.0, 810.88],
+  ["met5", 1.0, 910.88], ["met5", 3289.0, 910.88],
+  ["met5", 1.0, 1010.88], ["met5", 3289.0, 1010.88],
+  ["met5", 1.0, 1110.88], ["met5", 3289.0, 1110.88],
+  ["met5", 1.0, 1130.17], ["met5", 3289.0, 1130.17],
+  ["met5", 1.0, 1210.88], ["met5", 3289.0, 1210.88],
+  ["met5", 1.0, 1310.88], ["met5", 3289.0, 1310.88],
+  ["met5", 1.0, 1410.88], ["met5", 3289.0, 1410.88],
+  ["met5", 1.0, 1510.88], ["met5", 3289.0, 1510.88],
+  ["met5", 1.0, 1610.88], ["met5", 3289.0, 1610.88],
 ]

@@ -1,11 +1,13 @@
-# the lower half of each half ring comes from the spine block under the west channel and the upper half from
-# the one under the east channel, so each half of a ring bus enters the south edge nearest its block.
+# The lower half of each half ring comes from the spine block under the west channel and the upper half from
+# the one under the east channel, so each half of a ring bus enters the south edge nearest its block. The
+# results leave at the east end of the south edge, straight into the spine, because the channels between the
+# quads have no room for them beside the wires that cross the quad row.
 proc place_block_pins {} {
   set west_ring {}
   set east_ring {}
   set south {}
   set north {}
-  set east {}
+  set results {}
   foreach term [[ord::get_db_block] getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} {
       continue
@@ -19,7 +21,7 @@ proc place_block_pins {} {
         lappend east_ring $name
       }
     } elseif {[string match res_* $bus]} {
-      lappend east $name
+      lappend results $name
     } elseif {$bus eq "mask_data" && $bit < 64} {
       lappend north $name
     } else {
@@ -29,15 +31,24 @@ proc place_block_pins {} {
 
   set die [[ord::get_db_block] getDieArea]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-  set width [expr {[$die dx] / $unit}]
-  set height [expr {[$die dy] / $unit}]
-  set third [expr {floor($width / 3.0)}]
-  set_io_pin_constraint -pin_names $west_ring -region bottom:0-$third
-  set_io_pin_constraint -pin_names $south -region bottom:$third-[expr {2 * $third}]
-  set_io_pin_constraint -pin_names $east_ring -region bottom:[expr {2 * $third}]-[expr {floor($width)}]
-  set_io_pin_constraint -pin_names $north -region top:$third-[expr {2 * $third}]
+  set width [expr {double([$die dx]) / $unit}]
 
-  # results leave near the south end of the east edge, towards the spine
-  set_io_pin_constraint -pin_names $east -region right:0-[expr {floor($height / 4.0)}]
+  # The results take the east end of the south edge, with a few spare slots, and the other groups share the
+  # rest of it by their pin counts, from west to east. A slot is two tracks of the vertical pin layer.
+  set layer [[ord::get_db_tech] findLayer $::flow(vertical_pin_layer)]
+  lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternX 0] origin count step
+  set slot [expr {2.0 * $step / $unit}]
+  set result_start [expr {$width - $slot * ([llength $results] + $::flow(spare_result_slots))}]
+  set groups [list $west_ring $south $east_ring]
+  set total [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+  set start 0.0
+  foreach group $groups {
+    set end [expr {$start + $result_start * [llength $group] / $total}]
+    set_io_pin_constraint -pin_names $group -region bottom:[format %.2f $start]-[format %.2f $end]
+    set start $end
+  }
+  set_io_pin_constraint -pin_names $results -region bottom:[format %.2f $result_start]-[format %.2f $width]
+  set third [expr {$width / 3.0}]
+  set_io_pin_constraint -pin_names $north -region top:[format %.2f $third]-[format %.2f [expr {2 * $third}]]
   place_pins -hor_layers $::flow(horizontal_pin_layer) -ver_layers $::flow(vertical_pin_layer)
 }

@@ -5,11 +5,12 @@ set flow(free_inputs) {scan_en}
 
 # floorplan
 set flow(utilization) 0.64
-set flow(die_width) 700.0
+set flow(die_width) 650.0
 set flow(core_margin_x) 4.6
 set flow(core_margin_y) 5.44
 set flow(horizontal_pin_layer) met3
 set flow(vertical_pin_layer) met2
+set flow(spare_result_slots) 6
 set flow(tap_distance) 14
 set flow(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
 source flow/zrf_quad/pins.tcl

@@ -5,17 +5,18 @@ lassign [split $flow(signal_layers) -] bottom top
 extract_corners $flow(dir)/07_eco_routed
 puts "ECO: routed [slack_summary]"
 
-# one round of repair on the extracted parasitics, then the changed nets are routed again
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $flow(setup_margin)
-  repair_timing -hold -hold_margin $flow(hold_margin)
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
-  extract_corners $flow(dir)/07_eco_repaired
-}
+# One round of repair on the extracted parasitics, then the changed nets are
+# routed again. Slew and capacitance come first, because the long wires across
+# the quad row reach the limits only once they are extracted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow(eco_setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
+extract_corners $flow(dir)/07_eco_repaired
 
 check_antennas -report_file $flow(reports)/07_eco_antennas.rpt
 

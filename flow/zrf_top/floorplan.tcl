@@ -138,9 +138,12 @@ foreach inst [$block getInsts] {
 # Soft blockages keep logic out of the quad channels, the channel beside the
 # offset table and the middle of each gap between two SRAMs of a row, which
 # the wires between the spine and the north strips cross. The collars keep
-# their reach at the macro corners.
-set table_east [microns [[$offset_table getBBox] xMax]]
-create_blockage -soft -region [list $table_east $quad_bottom $quad_left $quad_top]
+# their reach at the macro corners, and the table's port 1 capture registers
+# keep the strip along its east edge.
+set table_east [expr {[microns [[$offset_table getBBox] xMax]] + $flow(macro_halo) + $flow(capture_reach)}]
+if {$table_east < $quad_left} {
+  create_blockage -soft -region [list $table_east $quad_bottom $quad_left $quad_top]
+}
 for {set q 0} {$q < 3} {incr q} {
   set x [expr {$quad_left + $q * $quad_pitch + $quad_width}]
   create_blockage -soft -region [list $x $quad_bottom [expr {$x + $flow(channel_width)}] $quad_top]
@@ -351,6 +354,62 @@ proc hold_beside {name box cells} {
   }
 }
 
+# Each pair of neighbouring read data pins holds its capture registers in a
+# region of its own, from the macro's halo outwards and along the edge halfway
+# to the next pair. One region for a whole port let the placer slide the
+# registers to one end of a long edge, past the 27.6 fF that the pins drive.
+proc hold_captures {name inst iterms} {
+  set macro [$inst getBBox]
+  set left [microns [$macro xMin]]
+  set bottom [microns [$macro yMin]]
+  set right [microns [$macro xMax]]
+  set top [microns [$macro yMax]]
+  set halo $::flow(macro_halo)
+  set depth $::flow(capture_reach)
+
+  set edges {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set distances [list west [expr {$x - $left}] east [expr {$right - $x}] south [expr {$y - $bottom}] north [expr {$top - $y}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict lappend edges $edge [list [expr {$edge in {west east} ? $y : $x}] $iterm]
+  }
+
+  set index 0
+  dict for {edge pins} $edges {
+    set pins [lsort -real -index 0 $pins]
+    set groups {}
+    for {set i 0} {$i < [llength $pins]} {incr i $::flow(capture_group)} {
+      lappend groups [lrange $pins $i [expr {$i + $::flow(capture_group) - 1}]]
+    }
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      set group [lindex $groups $g]
+      set first [lindex $group 0 0]
+      set last [lindex $group end 0]
+      if {$g == 0} {
+        set low [expr {$first - $::flow(capture_pad)}]
+      } else {
+        set low [expr {([lindex $groups [expr {$g - 1}] end 0] + $first) / 2}]
+      }
+      if {$g == [llength $groups] - 1} {
+        set high [expr {$last + $::flow(capture_pad)}]
+      } else {
+        set high [expr {($last + [lindex $groups [expr {$g + 1}] 0 0]) / 2}]
+      }
+      switch $edge {
+        west { set box [list [expr {$left - $halo - $depth}] $low [expr {$left - $halo}] $high] }
+        east { set box [list [expr {$right + $halo}] $low [expr {$right + $halo + $depth}] $high] }
+        south { set box [list $low [expr {$bottom - $halo - $depth}] $high [expr {$bottom - $halo}]] }
+        north { set box [list $low [expr {$top + $halo}] $high [expr {$top + $halo + $depth}]] }
+      }
+      hold_beside "$name.capture_$index" $box [capture_cells [lmap pin $group { lindex $pin 1 }]]
+      incr index
+    }
+  }
+}
+
 proc grow {box reach} {
   lassign $box x0 y0 x1 y1
   list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
@@ -386,11 +445,8 @@ foreach inst [$block getInsts] {
   set port0 [macro_pins $inst {addr0* csb0 web0 wmask0* din0*}]
   hold_beside "$name.port0" [grow [pin_box $port0] $flow(collar_reach)] [collar_cells $port0]
 
-  # capture registers along the read data pins
-  foreach port {dout0 dout1} {
-    set pins [macro_pins $inst "$port*"]
-    hold_beside "$name.$port" [grow [pin_box $pins] $flow(capture_reach)] [capture_cells $pins]
-  }
+  # capture registers beside their read data pins
+  hold_captures $name $inst [macro_pins $inst dout*]
 
   # Repair must neither rebuild a collar mux nor put a cell between a read
   # data pin and its capture register. It may buffer a collar output.

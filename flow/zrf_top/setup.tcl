@@ -9,13 +9,14 @@ set flow(free_inputs) {scan_en}
 
 # The SRAMs come in as run-time views under the build folder: Liberty
 # without the 0.04 ns pin slew limit, and LEF with antenna gate areas on the
-# inputs. The quads come in as the views of their own flow.
+# inputs. The quads come in as the Liberty views of their own flow and a copy
+# of their abstract with plain antenna gate areas.
 set flow(views) $flow(dir)/views
 set flow(srams) {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 foreach sram $flow(srams) {
   lappend flow(extra_lefs) $flow(views)/$sram.lef
 }
-lappend flow(extra_lefs) $::env(FLOW_BUILD)/zrf_quad/zrf_quad.lef
+lappend flow(extra_lefs) $flow(views)/zrf_quad.lef
 foreach corner {slow typical fast} {
   foreach sram $flow(srams) {
     lappend flow(liberty,$corner) $flow(views)/${sram}_TT_1p8V_25C.lib
@@ -25,20 +26,22 @@ foreach corner {slow typical fast} {
 
 # floorplan
 set flow(place_site) unithd
-set flow(die_width) 3490.0
-set flow(die_height) 1745.0
+set flow(die_width) 3290.0
+set flow(die_height) 1645.0
 set flow(core_margin_x) 10.12
 set flow(core_margin_y) 10.88
 set flow(channel_width) 40.0
 set flow(west_strip) 60.0
 set flow(east_strip_min) 30.0
-set flow(south_edge_strip) 50.0
-set flow(spine_strip) 260.0
-set flow(north_strip) 160.0
+set flow(south_edge_strip) 40.0
+set flow(spine_strip) 230.0
+set flow(north_strip) 106.0
 set flow(north_edge_strip_min) 40.0
 set flow(macro_halo) 5.0
 set flow(collar_reach) 40.0
 set flow(capture_reach) 25.0
+set flow(capture_group) 2
+set flow(capture_pad) 10.0
 set flow(block_grid) {x 0.92 y 0.68}
 set flow(flush_distance) 20.0
 set flow(sram_top_pitch) 6.9
@@ -75,13 +78,17 @@ set flow(clock_estimate_layers) {met3 met4}
 set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set flow(setup_margin) 0.05
-set flow(hold_margin) 0.1
+set flow(hold_margin) 0.05
 
 # routing
 set flow(signal_layers) met1-met5
 set flow(clock_layers) met3-met5
-set flow(route_adjustments) {met1 0.35 met2 0.2 met3 0.1 met4 0.05 met5 0.1}
+set flow(route_adjustments) {met1 0.25 met2 0.1 met3 0.05 met4 0.0 met5 0.05}
 set flow(diode_cell) sky130_fd_sc_hd__diode_2
+
+# routed repair, with room for the difference between the flow's extraction
+# and the sign-off timer on the long wires across the quad row
+set flow(eco_setup_margin) 0.3
 
 # finish
 set flow(fill_cells) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
