@@ -49,7 +49,7 @@
     {
       "port": "fab_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -70,6 +70,7 @@
       "+test=random",
       "+test=random +seed=2",
       "+test=review",
+      "+test=windows",
       "+test=tables",
       "+test=bist_clean",
       "+test=bist_faults",

@@ -53,6 +53,7 @@
       "+test=random",
       "+test=random +seed=2",
       "+test=review",
+      "+test=windows",
       "+test=tables",
       "+test=bist_clean",
       "+test=bist_faults",
