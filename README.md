@@ -1,0 +1,87 @@
+# Androsace-ZRF
+
+Androsace-ZRF is the stereo z-road finder of a drift-chamber Level-1 track trigger, in sky130
+(sky130_fd_sc_hd and sky130_sram_macros) at 106 MHz. Every 16-cycle frame it takes the hits of four stereo
+superlayers and up to eight 2D tracks, cuts a 16-segment window per superlayer at each track's predicted
+stereo offset, matches it against 16 road masks, and returns z0, cot theta, the hit pattern and the tag of
+every track. The chip is one top level, `zrf_top`, with nine SRAMs, memory BIST and scan, and four copies of
+the hardened partition `zrf_quad`, one for each quadrant of phi, each with two track engines.
+
+![zrf_top layout](runs/zrf_top.png)
+
+The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
+[doc/interface.rst](doc/interface.rst), and the review findings with the runs that cover them in
+[doc/design_review.rst](doc/design_review.rst). Integration notes are in
+[doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/runs.rst).
+
+## Status
+
+Not signed off. `zrf_quad` passes its own sign-off (SIGNOFF PASS). `zrf_top` is placed, routed with no
+router violation and streamed to GDS, but its sign-off is not yet clean; the open items stand in
+`signoff/pending` and in the list below. Figures name the commit and run that made them.
+
+| target | limit | measured | commit, run |
+|---|---|---|---|
+| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.727 ns | 714414d, quad sign-off 13:35 |
+| hold, quad | 0.05 ns uncertainty, ss and ff | +0.109 ns (ff) | 714414d, quad sign-off 13:35 |
+| core clock, top | as above | finish stage +0.080 ns; first sign-off -0.148 ns on one end | 714414d, top flow and sign-off 12:40 |
+| hold, top | as above | finish stage +0.076 ns; first sign-off +0.070 ns | 714414d, top flow and sign-off 12:40 |
+| tracks per frame | at least 8 | 8.00 | 5f53c42, bench workload |
+| latency | at most 18 cycles | 17 | 5f53c42, bench workload |
+| quad starting utilization | 64% | 64% at floorplan (649.98 x 405.28 um), 71.6% as sign-off counts the final layout | 714414d, quad flow and sign-off |
+| top starting utilization | 58% | 57.3% at floorplan, 60.7% final | 714414d, top flow |
+| outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.41 mm2 | 714414d, top flow |
+| channels between quads | at most 40 um | 39.10 um | 714414d, floorplan check |
+| IR drop, quad share | 1.0% | 0.018% | 714414d, quad sign-off |
+| IR drop, top share | 2.0% | 1.16% | 714414d, top sign-off 12:40 |
+| scan chains | at most 700 flops, one domain, none across a level | quad 8 of 479 or 480; top 8 core chains of 614 or 615 and a fabric chain of 143 | 714414d, floorplan check |
+| cells | about 110,000 in all | quad 13,582 synthesized, top 9,942 with quads and SRAMs as boxes (64,270 in all) | 714414d, sign-off size figures |
+| mutants | 85% of 30, 70% of 20 | quad 29 of 30, 18 of 20; top 27 of 30, 16 of 20 | 5f53c42, sign-off mutants |
+
+ENGINES stays at 2, the top of its accepted range, since 1 would give about 41,600 cells in all (7,909 a quad) and 2 gives
+the nearest count to 110,000.
+
+Open items:
+
+- Top sign-off: antenna ratio on ten quad ring inputs, one setup end (-0.148 ns), port skew of the fabric
+  registers in shift, slew and output load on the offset table's read pins. See
+  runs/2026-12-25-top-first-signoff.rst.
+- The second review's DR-18 (RUN set again while a frame finishes) has its rule in the specification but no
+  directed run yet.
+- Memory figures rest on the SRAMs' typical-only Liberty with a 10% derate, so timing into and out of the
+  macros is an estimate.
+- The RTL is not yet declared frozen.
+
+## Tools
+
+The project needs the sign-off command `signoff` (its verdict is the project's sign-off; only SIGNOFF PASS is
+signed off), the tools that [tools/README.rst](tools/README.rst) names for synthesis, place and route,
+simulation and equivalence, and OpenROAD, Verilator, KLayout and Python 3 for the rest. The PDK is read in
+place from `$PDK_ROOT`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench and mutants at both levels, the flow at full size through routing, equivalence, early sign-off and the floorplan check |
+| `make views DESIGN=zrf_quad` | the quad from RTL to GDS and its LEF and Liberty views |
+| `make finish DESIGN=zrf_top` | the top from RTL to GDS |
+| `make signoff` | both levels from a clean checkout, their sign-off runs and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain maps and the BIST register map in build/handoff |
+
+build/ may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | the top-level testbench, the reference model, SRAM models with fault injection, scan benches |
+| constraints/ | SDC by level and mode |
+| flow/ | the Tcl flow library and the per-level setup, floorplan, clock and ECO scripts |
+| tools/ | the synthesis script, the make include and the hooks of the tools |
+| scripts/ | the project's own checks and CI steps |
+| signoff/ | sign-off configurations, locked limits and the pending list |
+| doc/ | specification, interface, design review, integration notes |
+| runs/ | run table, run records, layout pictures, recorded sign-off figures |
+| tests/ | test inputs written by the project (cases/) and taken from elsewhere (fixtures/) |
