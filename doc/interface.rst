@@ -89,8 +89,8 @@ port                dir  width  clock         edge   budget
 ``mask_beat``       in   3      core_clk      south  input 5.0 ns
 ``mask_data``       in   128    core_clk      north  input 5.0 ns
                                               south
-``res_valid``       out  2      core_clk      east   output 5.0 ns
-``res_data``        out  44     core_clk      east   output 5.0 ns
+``res_valid``       out  2      core_clk      south  output 5.0 ns
+``res_data``        out  44     core_clk      south  output 5.0 ns
 ==================  ===  =====  ============  =====  ===============
 
 ``mask_data[63:0]`` comes from the A macro on the north edge and

@@ -621,23 +621,28 @@ quadrant q+1, 232 bits). One block at each end holds the pieces shared by quads
 3 and 0, so those 232 bits are registered twice instead of crossing the die. A
 quad takes its ring and tracks on its south edge near the blocks that feed it,
 the A macro's masks on its north edge and the B macro's on its south edge, and
-sends results from its east edge.
+sends its results from the east end of its south edge straight into the spine.
+The plan put the result pins on the east edge, but the first routed top showed
+the channels between the quads full with the wires that cross the quad row, so
+the results moved to the south edge.
 
-The width of the quad row sets the quad width. Four quads, three 40 um channels
-and the offset table (416.54 um when turned) must fit into 3,500 um with the core
-margins and the result merge, which allows a quad about 700 um wide. The quad
-height then follows from its cell area at 64%.
+The width of the quad row sets the quad width, and the quad width sets the die.
+A first quad 700 um wide fixed a die of 3,490 um and left the top at 54% against
+its 58%, so the quad was reshaped to about 650 um wide at the same 64%, and its
+height follows from its cell area.
 
-==================  =============================================  ===================  =================
+==================  =============================================  ===================  ======================
 figure              rule                                           first estimate       measured
-==================  =============================================  ===================  =================
-quad cells          synthesis of ``zrf_quad``                      23,000               not yet measured
-top cells           synthesis of ``zrf_top``, quads aside          17,000               not yet measured
-quad core area      quad cell area / 0.64                          0.39 mm²             not yet measured
-quad outline        width about 700 um, height from the core area  700 x 550 um         not yet measured
-top utilization     (cells + macros + quad outlines) / top core    58%                  not yet measured
-die                 2:1, from the top utilization                  3,500 x 1,750 um     not yet measured
-==================  =============================================  ===================  =================
+==================  =============================================  ===================  ======================
+quad cells          synthesis of ``zrf_quad``                      23,000               13,582
+top cells           synthesis of ``zrf_top``, quads aside          17,000               9,942
+quad core area      quad cell area / 0.64                          0.39 mm²             0.253 mm²
+quad outline        width about 650 um, height from the core area  700 x 550 um         649.98 x 405.28 um
+top utilization     (cells + macros + quad outlines) / top core    58%                  57.3% at floorplan
+die                 2:1, from the top utilization                  3,500 x 1,750 um     3,290 x 1,645 um
+==================  =============================================  ===================  ======================
+
+The measured figures come from the flow of commit 714414d (synthesis reports and the floorplan stage).
 
 Pins are placed by side. The quad numbers are for ``ENGINES = 2``.
 
@@ -653,11 +658,12 @@ quad   south  ``ring_*``, ``trk_*``, ``mask_valid``,              642
               ``mask_data[127:64]``, ``core_clk``, ``rst_n``,
               ``scan_*``
 quad   north  ``mask_data[63:0]``                                 64
-quad   east   ``res_*``                                           46
+quad   south  ``res_*``, at the east end                          46
 =====  =====  ==================================================  =====
 
-The 642 pins on the south edge of a 700 um quad need an average pitch of
-1.09 um, which is more than the 0.92 um track pitch of met4.
+The 688 pins on the south edge of the 650 um quad need an average pitch of
+0.94 um. The pins stand on met2, whose 0.46 um tracks give about 1,400 slots
+along the edge.
 
 Power grid
 ----------

@@ -252,9 +252,9 @@ proc wanted_side {level name} {
   if {[regexp {^mask_data\[([0-9]+)\]$} $name -> index]} {
     return [expr {$index < 64 ? "north" : "south"}]
   }
+  # the quad's results leave at the east end of its south edge, straight into the spine
   switch -glob $name {
-    res_* { return east }
-    ring_* - trk_* - mask_* - core_clk - rst_n - scan_* { return south }
+    ring_* - trk_* - mask_* - res_* - core_clk - rst_n - scan_* { return south }
   }
   return ""
 }
