@@ -88,10 +88,11 @@ $(BUILD)/%/01_synth.v: $(BUILD)/%/stamps/synth
 	  || { tail -40 $(@D)/logs/01_synth.log; exit 1; }
 	@grep -h "^SYNTH:" $(@D)/logs/01_synth.log || true
 
-# place and route, one session a stage
+# place and route, one session a stage. The stamp names the tool and its version but not the thread count,
+# which does not change the results, so that runs with other THREADS reuse the stages.
 define pnr_stage
 $$(BUILD)/%/stamps/$(1): $$(BUILD)/%/$(4) FORCE
-	$$(call stamp,$$(call level_inputs,$$*) $$(call stage_scripts,$$*,$$(call script_of,$(1))) $$(call scan_inputs,$(1)) $$(BUILD)/$$*/stamps/$(2),$$(PNR_RUN) $$(TOOL_VERSIONS))
+	$$(call stamp,$$(call level_inputs,$$*) $$(call stage_scripts,$$*,$$(call script_of,$(1))) $$(call scan_inputs,$(1)) $$(BUILD)/$$*/stamps/$(2),$$(PNR) $$(TOOL_VERSIONS))
 
 $$(BUILD)/%/$(3)_$(1).odb: $$(BUILD)/%/stamps/$(1) $$(BUILD)/%/$(4)
 	@mkdir -p $$(@D)/logs

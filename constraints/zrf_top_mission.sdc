@@ -89,6 +89,18 @@ set response [get_cells {u_regs.bridge_rdata* u_regs.bridge_error*}]
 set_max_delay 20.0 -ignore_clock_latency -from $response -to [get_clocks fab_clk]
 set_false_path -hold -from $response -to [get_clocks fab_clk]
 
+# Table read select (core_clk, three cycles). u_mask_seq.table_macro_q loads
+# only at the edge after a table access starts, since table_req is high for
+# that one cycle, and u_regs.bridge_rdata takes the table read data only at
+# the end of the access, when the wait count has run to 3, three edges later.
+# No other access can start in between, because a request is accepted only in
+# the idle state. The read data itself keeps its one cycle from the capture
+# registers.
+set table_select [get_cells u_mask_seq.table_macro_q*]
+set read_data [get_cells u_regs.bridge_rdata*]
+set_multicycle_path -setup 3 -from $table_select -to $read_data
+set_multicycle_path -hold 2 -from $table_select -to $read_data
+
 # Scan chains carry data only in shift mode. Their ports keep a light budget
 # against the clock of each chain, so that every endpoint stays timed. The
 # last chain is the fabric's.

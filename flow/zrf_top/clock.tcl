@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 
 # The quads' insertion delays come from their timing views, and the tree
 # balances their clock pins against the top's registers with them.
-clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) {*}[flow_hook clock_tree]
+clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
+  -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+  {*}[flow_hook clock_tree]
 
 # SRAM clock pins on the leaves of their capture registers
 foreach iterm $sram_clock_pins {
@@ -50,6 +52,8 @@ foreach iterm $sram_clock_pins {
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
         set leaf [$clock getNet]
+        set capture_x $cx
+        set capture_y $cy
       }
     }
   }
@@ -57,9 +61,34 @@ foreach iterm $sram_clock_pins {
     error "clock: no capture register on [$inst getName] port $port"
   }
   $iterm connect $leaf
+
+  # A clock buffer beside the capture register drives the wire to the macro,
+  # so that the leaf's own registers keep their sharp edge.
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$capture_x / double($dbu)}] [expr {$capture_y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
   puts [format "CTS: %s/%s joins %s, %.0f um from its nearest capture register" \
-    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$nearest / [$block getDbUnitsPerMicron]}]]
+    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$nearest / $dbu}]]
 }
+
+# In shift mode scan_clk reaches the fabric tree, which is short, and the core
+# tree, which is long, and the port registers of both are timed against one
+# mean arrival. A chain of delay cells in front of the fabric mux's test input
+# brings the fabric tree to the core tree's insertion delay. It acts in shift
+# mode alone, since test_mode selects that input.
+set fabric_mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "u_fab_clock_mux*"] 0]
+set mux_pin [[$block findInst $fabric_mux] findITerm A1]
+lassign [$mux_pin getAvgXY] found x y
+[$block findInst $fabric_mux] setDoNotTouch 0
+foreach delay_cell $flow(scan_fabric_delay) {
+  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $fabric_mux/A1] \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name scan_fabric_delay -net_name scan_fabric_delay]
+  [$block findInst [get_full_name $delay]] setDoNotTouch 1
+}
+[$block findInst $fabric_mux] setDoNotTouch 1
+puts "CTS: [join $flow(scan_fabric_delay) {, }] in front of $fabric_mux/A1"
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again with the tree built.

@@ -6,12 +6,12 @@ extract_corners $flow(dir)/07_eco_routed
 puts "ECO: routed [slack_summary]"
 
 # One round of repair on the extracted parasitics, then the changed nets are
-# routed again. Slew and capacitance come first, because the long wires across
-# the quad row reach the limits only once they are extracted.
+# routed again. The slew repair follows the hold repair, whose delay cells can
+# be too weak for the nets into the macros.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $flow(eco_setup_margin)
+repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
+repair_design
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \

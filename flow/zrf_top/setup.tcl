@@ -31,11 +31,11 @@ set flow(die_height) 1645.0
 set flow(core_margin_x) 10.12
 set flow(core_margin_y) 10.88
 set flow(channel_width) 40.0
-set flow(west_strip) 60.0
+set flow(west_strip) 66.0
 set flow(east_strip_min) 30.0
 set flow(south_edge_strip) 40.0
-set flow(spine_strip) 230.0
-set flow(north_strip) 106.0
+set flow(spine_strip) 222.0
+set flow(north_strip) 114.0
 set flow(north_edge_strip_min) 40.0
 set flow(macro_halo) 5.0
 set flow(collar_reach) 40.0
@@ -79,16 +79,16 @@ set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.05
+set flow(clock_cluster_size) 20
+set flow(clock_cluster_diameter) 60
+set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_4
+set flow(scan_fabric_delay) {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 
 # routing
 set flow(signal_layers) met1-met5
 set flow(clock_layers) met3-met5
 set flow(route_adjustments) {met1 0.25 met2 0.1 met3 0.05 met4 0.0 met5 0.05}
 set flow(diode_cell) sky130_fd_sc_hd__diode_2
-
-# routed repair, with room for the difference between the flow's extraction
-# and the sign-off timer on the long wires across the quad row
-set flow(eco_setup_margin) 0.3
 
 # finish
 set flow(fill_cells) {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
