@@ -33,10 +33,13 @@ ci-flow-%:
 	@$(MAKE) --no-print-directory $(call ci_flow_goal,$*) DESIGN=$* || scripts/pending_lists $*:routing:opens
 
 # The later steps take whatever stage the flow reached, and fail where theirs is missing.
+# Timing is judged on the last routed database, after the scripted repair and fill where the flow got there.
+ci_routed_stage = $(lastword $(foreach stage,drt eco finish,$(if $(wildcard $(call stage_file,$(1),$(stage)).odb),$(stage))))
+
 ci-flow-check-%:
-	@rm -f $(BUILD)/$*/logs/timing_drt_*.log
-	@if [ -f $(call stage_file,$*,drt).odb ]; then $(MAKE) --no-print-directory timing-drt DESIGN=$* || true; fi
-	@BUILD=$(BUILD) scripts/flow_check $*
+	@rm -f $(BUILD)/$*/logs/timing_$(or $(call ci_routed_stage,$*),drt)_*.log
+	@if [ -n "$(call ci_routed_stage,$*)" ]; then $(MAKE) --no-print-directory timing-$(call ci_routed_stage,$*) DESIGN=$* || true; fi
+	@BUILD=$(BUILD) ROUTED_STAGE=$(or $(call ci_routed_stage,$*),drt) scripts/flow_check $*
 
 ci-equiv-%:
 	@$(MAKE) --no-print-directory equiv DESIGN=$*
