@@ -1,0 +1,38 @@
+zrf_top second sign-off
+=======================
+
+After the first run, the flow kept the quads' ring inputs clear of antenna faults, moved the offset table's
+port 1 capture registers beside its read pins, retimed the table read path and rebuilt the top
+(``signoff run signoff/zrf_top.toml -j 6 --out build/signoff/zrf_top``, started 13:50, on the build of about
+13:40 made from the flow before commit 7db84f4). The quad's own sign-off passed on the same quad GDS at
+13:35, so the top's levels and lvs checks passed too.
+
+The verdict was SIGNOFF FAIL on three checks:
+
+- clocks: clock-pin slew of 158.4 ps at typical on 37 of 5,066 pins against 150 ps (worst
+  ``u_collar_mask_q2_b.bist_din0_q[5]/CLK``), and port skew in shift of 1.40 ns against 1.2 ns, with the
+  fabric tree's port registers (``u_ahb.read_data_q``) ahead of the mean.
+- electrical: 81 pins over the constraints' 0.5 ns data slew limit at ss (worst ``rebuffer10949/A``,
+  1.435 ns), 32 at tt and 4 at ff.
+- record: no row for zrf_top, since no run of the top was OPEN or PASS.
+
+==========================  ==================  ==================
+figure                      first run (12:40)   second run (13:50)
+==========================  ==================  ==================
+setup slack                 -0.148 ns           +0.092 ns
+hold slack                  +0.070 ns           +0.067 ns
+antenna                     10 nets             0
+clock slew at typical       124 ps              158 ps
+port skew in shift          2.89 ns             1.40 ns
+pins over 0.5 ns slew (ss)  110                 81
+power                       181.3 mW            217.1 mW
+static IR drop              1.16%               1.29% (limit 2.0%)
+checks failed               8                   3
+==========================  ==================  ==================
+
+Commit 7db84f4 then clustered the tree's sinks closer, put a clock buffer beside each SRAM's capture
+register, added delay cells ahead of the fabric mux's test input for shift, and moved the slew repair after
+the hold repair in the routed repair. Its build (14:36) gave +1.014 ns setup and +0.082 ns hold in the
+flow's own timing of the finish stage, but had no whole sign-off run before this record was written, so
+the three items stay in signoff/pending. The flow's timing read about 0.9 ns more setup slack than the
+sign-off timer on the build of the second run; that gap is not explained yet.
