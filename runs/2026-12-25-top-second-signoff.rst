@@ -1,11 +1,12 @@
 zrf_top second sign-off
 =======================
 
-After the first run, the flow kept the quads' ring inputs clear of antenna faults, moved the offset table's
-port 1 capture registers beside its read pins, retimed the table read path and rebuilt the top
-(``signoff run signoff/zrf_top.toml -j 6 --out build/signoff/zrf_top``, started 13:50, on the build of about
-13:40 made from the flow before commit 7db84f4). The quad's own sign-off passed on the same quad GDS at
-13:35, so the top's levels and lvs checks passed too.
+The second run (``signoff run signoff/zrf_top.toml -j 6 --out build/signoff/zrf_top``, started 13:50)
+judged the build of about 13:40. Its flow files are those of commit 7db84f4, except ``clock.tcl``,
+``eco.tcl`` and ``setup.tcl`` of ``flow/zrf_top``, which changed after it; its constraints already held the
+three-cycle path of the table read select. The quad's own sign-off passed on the same quad GDS at 13:35, so
+the top's levels and lvs checks passed. The antenna faults, the read pins' load and the setup end of the
+first run no longer failed.
 
 The verdict was SIGNOFF FAIL on three checks:
 
