@@ -19,7 +19,7 @@ ci:
 ci_needs = test -f $(CI_OUT)/$(1).passed || { echo "not run: $(1) did not pass"; exit 1; }
 
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/signoff_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/signoff_$*
 
 ci-mutants-%:
 	@$(call ci_needs,bench-$*)
