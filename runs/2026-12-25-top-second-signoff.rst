@@ -37,3 +37,30 @@ the hold repair in the routed repair. Its build (14:36) gave +1.014 ns setup and
 flow's own timing of the finish stage, but had no whole sign-off run before this record was written, so
 the three items stay in signoff/pending. The flow's timing read about 0.9 ns more setup slack than the
 sign-off timer on the build of the second run; that gap is not explained yet.
+
+Third run
+---------
+
+A third whole run (``signoff run signoff/zrf_top.toml --record -j 8 --out build/signoff/zrf_top``, started
+14:38) judged the build of commit 7db84f4. Its verdict was SIGNOFF FAIL, with 28 checks passed. The
+clock-pin slew now passed (126 ps at typical), so its pending row was removed, and the recorded figures went
+into runs/signoff.csv, so the record row was removed too. What stays open:
+
+- clocks: port skew in shift 1.44 ns against 1.2 ns (90 of 233 port registers, the fabric's AHB
+  registers about 1.4 ns ahead of the mean); the delay cells ahead of the fabric mux's test input were not
+  enough.
+- electrical: 15 pins over the 0.5 ns data slew limit at ss and 3 at tt, on the test_mode net into the
+  collars' chip select muxes (worst 0.95 ns at ss).
+
+==========================  ==================  ==================
+figure                      second run (13:50)  third run (14:38)
+==========================  ==================  ==================
+setup slack                 +0.092 ns           +1.016 ns
+hold slack                  +0.067 ns           +0.073 ns
+clock slew at typical       158 ps              126 ps
+port skew in shift          1.40 ns             1.44 ns
+pins over 0.5 ns slew (ss)  81                  15
+power                       217.1 mW            218.7 mW
+static IR drop              1.29%               1.29%
+DRC, LVS                    pass                pass
+==========================  ==================  ==================

@@ -19,51 +19,51 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 RTL frozen at the commit that adds runs/2026-12-25-rtl-freeze.rst.
 
 Not signed off. `zrf_quad` passes its own sign-off (SIGNOFF PASS). `zrf_top` is placed, routed with no
-router violation and streamed to GDS; its last complete sign-off run failed three checks (clocks,
-electrical, record), which stand in `signoff/pending`. Figures name the commit and run that made them;
-"quad run" is `signoff run signoff/zrf_quad.toml` of 13:35 and "top run" is `signoff run
-signoff/zrf_top.toml` of 13:50, both on builds of the flow at commit 714414d with the changes that
-runs/2026-12-25-top-second-signoff.rst lists.
+router violation, streamed to GDS and clean in DRC and LVS; its last whole sign-off run failed only the port
+skew of the fabric registers in shift, with 15 pins over the data slew limit open, and both stand in
+`signoff/pending`. Figures name the commit and run that made them: "quad run" is `signoff run
+signoff/zrf_quad.toml` of 13:35 on the quad of commit 714414d, and "top run" is `signoff run
+signoff/zrf_top.toml --record` of 14:38 on the top built from commit 7db84f4.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.727 ns | 714414d, quad run |
-| hold, quad | 0.05 ns uncertainty, ss and ff | +0.109 ns (ff) | 714414d, quad run |
-| core clock, top | as above | setup slack +0.092 ns | top run |
-| hold, top | as above | +0.067 ns | top run |
-| tracks per frame | at least 8 | 8.00 | 5f53c42, bench workload |
-| latency | at most 18 cycles | 17 | 5f53c42, bench workload |
+| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.727 ns | quad run |
+| hold, quad | 0.05 ns uncertainty, ss and ff | +0.109 ns (ff) | quad run |
+| core clock, top | as above | setup slack +1.016 ns | top run |
+| hold, top | as above | +0.073 ns | top run |
+| tracks per frame | at least 8 | 8.00 | top run, bench workload |
+| latency | at most 18 cycles | 17 | top run, bench workload |
 | quad starting utilization | 64% | 64% at floorplan (649.98 x 405.28 um), 71.6% as sign-off counts the final layout | 714414d, quad flow and run |
-| top starting utilization | 58% | 57.3% at floorplan, 60.7% final | 714414d, top flow and top run |
-| outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.41 mm2 | 714414d, top flow |
-| channels between quads | at most 40 um | 39.10 um | 714414d, floorplan check |
+| top starting utilization | 58% | 57.3% at floorplan, 60.7% final | 7db84f4, top flow and floorplan check |
+| outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.41 mm2 | top run |
+| channels between quads | at most 40 um | 39.10 um | 7db84f4, floorplan check |
 | static IR drop, quad share | 1.0% | 0.018% | quad run |
 | static IR drop, top share | 2.0% | 1.29% | top run |
-| scan chains | at most 700 flops, one domain, none across a level | quad 8 of 479 or 480; top 8 core chains of 614 or 615 and a fabric chain of 143 | 714414d, floorplan check |
-| clock-pin slew at typical | 150 ps | quad 121 ps; top 158 ps on 37 pins (open) | quad run, top run |
-| port skew in shift | 1.2 ns | top 1.40 ns (open) | top run |
-| data slew | 0.5 ns (the constraints' limit) | top 81 pins over at ss (open) | top run |
-| cells | about 110,000 in all | quad 13,582 synthesized, top 9,942 with quads and SRAMs as boxes (64,270 in all) | sign-off size figures |
-| mutants | 85% of 30, 70% of 20 | quad 29 of 30, 18 of 20; top 27 of 30, 16 of 20 | 5f53c42, sign-off mutants |
+| scan chains | at most 700 flops, one domain, none across a level | quad 8 of 479 or 480; top 8 core chains of 614 or 615 and a fabric chain of 143 | 7db84f4, floorplan check |
+| clock-pin slew at typical | 150 ps | quad 121 ps; top 126 ps | quad run, top run |
+| port skew in shift | 1.2 ns | top 1.44 ns (open) | top run |
+| data slew | 0.5 ns (the constraints' limit) | top 15 pins over at ss, 3 at tt (open) | top run |
 | flat timing across both levels | no negative slack | setup +0.806 ns (ss), hold +0.077 ns (ff), flow parasitics | 7db84f4, scripts/flat_timing |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | 7db84f4, sign-off coverage |
+| mutants | 85% of 30, 70% of 20 | quad 29 of 30, 18 of 20; top 27 of 30, 16 of 20 | 5f53c42, sign-off mutants |
+| cells | about 110,000 in all | quad 13,582 synthesized, top 9,940 with quads and SRAMs as boxes (64,268 in all) | sign-off size figures |
 
 ENGINES stays at 2, the top of its accepted range, since 1 would give about 41,600 cells in all (7,909 a
 quad) and 2 gives the nearest count to 110,000.
 
 Open items:
 
-- Top sign-off: clock-pin slew, port skew in shift and data slew, as above. Commit 7db84f4 changes the
-  clock tree and the routed repair for them; its build has had no complete sign-off run yet.
-- The flow's own timing reads about 0.9 ns more setup slack than the sign-off timer on the top; the gap is
-  not explained yet.
-- The project's own checks passed on the top's last build (runs/2026-12-25-rtl-freeze.rst), but flat
-  timing there uses the flow's parasitics, which read more slack than the sign-off timer.
+- Top sign-off: port skew of the fabric registers in shift (1.44 ns against 1.2 ns) and 15 pins over the
+  data slew limit on the test_mode net into the collars' chip select muxes. See the run records in runs/.
+- The flow's own timing and the sign-off timer read the same setup slack on the last top build (+1.014 and
+  +1.016 ns), but on the build before they differed by about 0.9 ns; that difference is not explained.
+- Flat timing across both levels uses the flow's parasitics.
 - The second review's DR-18 (RUN set again while a frame finishes) has its rule in the specification but no
   directed run yet.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so figures into and out of the
   macros are estimates.
-- RTL freeze is declared (runs/2026-12-25-rtl-freeze.rst); coverage is part of CI from here on.
+- The multicycle path of the table read select and the shift-mode hold exceptions rest on written proofs
+  beside them in the constraints, not on a formal proof or a bench assertion.
 
 ## Tools
 
