@@ -1,11 +1,20 @@
 Runs
 ====
 
-One row a run that decided something. WNS is setup at ss 1.60 V 100 C, hold at ff 1.95 V -40 C, both in
-ns; area is the cell area over the core. Records of each run stand beside this file.
+One row a run that decided something. WNS is setup at ss 1.60 V 100 C and hold is at ff 1.95 V -40 C, in
+ns, with TNS of setup; area is utilization of the core as the run reports it. Each row's record stands
+beside this file.
 
-==========  ========  ==========  ========  ======  ======  ========  =====  ============  =================================
-run         level     stage       WNS       TNS     hold    overflow  DRC    area          record
-==========  ========  ==========  ========  ======  ======  ========  =====  ============  =================================
-6002ff6     zrf_quad  sign-off    +0.720    0       +0.113  0         0      69.7%         2026-12-25-quad-signoff.rst
-==========  ========  ==========  ========  ======  ======  ========  =====  ============  =================================
+==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+run                 level     stage         WNS      TNS     hold    overflow    DRC    area    record
+==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+6002ff6             zrf_quad  sign-off      +0.720   0       +0.113  0           0      69.7%   2026-12-25-quad-signoff.rst
+1eb3b0c             zrf_top   global route  +0.547   0       +0.102  GRT-0116    -      54.2%   2026-12-25-top-first-signoff.rst
+714414d, 12:40      zrf_top   sign-off      -0.148   -0.148  +0.070  0           0      60.7%   2026-12-25-top-first-signoff.rst
+714414d, 13:35      zrf_quad  sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-quad-signoff.rst
+13:50               zrf_top   sign-off      +0.092   0       +0.067  0           0      60.7%   2026-12-25-top-second-signoff.rst
+7db84f4, 14:38      zrf_top   sign-off      +1.016   0       +0.073  0           0      60.7%   2026-12-25-top-second-signoff.rst
+==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+
+The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
+sign-off rows' DRC column is the kit deck's count; every routed row had no router violation.
