@@ -1,5 +1,6 @@
 DESIGN ?= zrf_quad
-THREADS ?= 4
+# The routers and placers repeat exactly only at one thread count; the signed-off layouts were built at 6.
+THREADS ?= 6
 BUILD ?= build
 
 SHELL := bash
