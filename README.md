@@ -60,6 +60,11 @@ Open items:
 - Flat timing across both levels uses the flow's parasitics.
 - The second review's DR-18 (RUN set again while a frame finishes) has its rule in the specification but no
   directed run yet.
+- CI was tried in a fresh clone twice: on commit 5f53c42 it passed 12 of 14 steps (the top's flow check and
+  the quad's pin sides failed, and both were fixed since); on commit b320e6e, with a warm build at 4 threads,
+  bench, coverage, mutants and the quad's flow passed, and the top's routed repair was still iterating on 5
+  to 11 router violations after 20 minutes when the session ended. The thread count is now pinned to 6, at
+  which the recorded layouts were built. No CI run of the final commit was seen to finish.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so figures into and out of the
   macros are estimates.
 - The multicycle path of the table read select and the shift-mode hold exceptions rest on written proofs
