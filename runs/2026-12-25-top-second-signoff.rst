@@ -64,3 +64,14 @@ power                       217.1 mW            218.7 mW
 static IR drop              1.29%               1.29%
 DRC, LVS                    pass                pass
 ==========================  ==================  ==================
+
+Fourth run
+----------
+
+A fourth delay cell ahead of the fabric mux's test input (``flow/zrf_top/setup.tcl``) brought the shift
+port skew to 0.78 ns. The recorded run (``signoff run signoff/zrf_top.toml --record -j 6 --out
+build/signoff/zrf_top``) ended SIGNOFF OPEN with 29 checks passed: setup +0.832 ns at ss, hold +0.074 ns at
+ff, clock-pin slew 123 ps, IR drop 1.29%, power 218.6 mW. Only electrical stays open, with 12 pins over the
+0.5 ns data slew limit at ss (worst ``u_collar_offset.u_mux_csb0/S1``, 1.04 ns) on the test_mode net. The
+project's checks on that build passed: equivalence, collar rule, floorplan, flat timing (shift hold at ff
++0.004 ns), clock report, reset check and scan shift through all chains.

@@ -14,6 +14,7 @@ run                 level     stage         WNS      TNS     hold    overflow   
 714414d, 13:35      zrf_quad  sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-quad-signoff.rst
 13:50               zrf_top   sign-off      +0.092   0       +0.067  0           0      60.7%   2026-12-25-top-second-signoff.rst
 7db84f4, 14:38      zrf_top   sign-off      +1.016   0       +0.073  0           0      60.7%   2026-12-25-top-second-signoff.rst
+recorded, OPEN      zrf_top   sign-off      +0.832   0       +0.074  0           0      60.7%   2026-12-25-top-second-signoff.rst
 ==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The

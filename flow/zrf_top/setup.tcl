@@ -82,7 +82,7 @@ set flow(hold_margin) 0.05
 set flow(clock_cluster_size) 20
 set flow(clock_cluster_diameter) 60
 set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_4
-set flow(scan_fabric_delay) {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set flow(scan_fabric_delay) {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
 
 # routing
 set flow(signal_layers) met1-met5

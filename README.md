@@ -19,30 +19,30 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 RTL frozen at the commit that adds runs/2026-12-25-rtl-freeze.rst.
 
 Not signed off. `zrf_quad` passes its own sign-off (SIGNOFF PASS). `zrf_top` is placed, routed with no
-router violation, streamed to GDS and clean in DRC and LVS; its last whole sign-off run failed only the port
-skew of the fabric registers in shift, with 15 pins over the data slew limit open, and both stand in
-`signoff/pending`. Figures name the commit and run that made them: "quad run" is `signoff run
-signoff/zrf_quad.toml` of 13:35 on the quad of commit 714414d, and "top run" is `signoff run
-signoff/zrf_top.toml --record` of 14:38 on the top built from commit 7db84f4.
+router violation, streamed to GDS and clean in DRC and LVS; its last whole sign-off run ended SIGNOFF OPEN
+(29 passed), with 12 pins over the data slew limit open in `signoff/pending`. Figures name the commit and run that made them: "quad run" is `signoff run
+signoff/zrf_quad.toml` of 13:35 on the quad of commit 714414d, and "top run" is the last `signoff run
+signoff/zrf_top.toml --record -j 6 --out build/signoff/zrf_top`, on the top built from the commit that
+records it (fourth delay cell ahead of the fabric mux's test input).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup slack +0.727 ns | quad run |
 | hold, quad | 0.05 ns uncertainty, ss and ff | +0.109 ns (ff) | quad run |
-| core clock, top | as above | setup slack +1.016 ns | top run |
-| hold, top | as above | +0.073 ns | top run |
+| core clock, top | as above | setup slack +0.832 ns | top run |
+| hold, top | as above | +0.074 ns | top run |
 | tracks per frame | at least 8 | 8.00 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
 | quad starting utilization | 64% | 64% at floorplan (649.98 x 405.28 um), 71.6% as sign-off counts the final layout | 714414d, quad flow and run |
-| top starting utilization | 58% | 57.3% at floorplan, 60.7% final | 7db84f4, top flow and floorplan check |
+| top starting utilization | 58% | 58.0% at floorplan, 60.7% final | top flow (utilization.tcl) and top run |
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.41 mm2 | top run |
 | channels between quads | at most 40 um | 39.10 um | 7db84f4, floorplan check |
 | static IR drop, quad share | 1.0% | 0.018% | quad run |
 | static IR drop, top share | 2.0% | 1.29% | top run |
 | scan chains | at most 700 flops, one domain, none across a level | quad 8 of 479 or 480; top 8 core chains of 614 or 615 and a fabric chain of 143 | 7db84f4, floorplan check |
-| clock-pin slew at typical | 150 ps | quad 121 ps; top 126 ps | quad run, top run |
-| port skew in shift | 1.2 ns | top 1.44 ns (open) | top run |
-| data slew | 0.5 ns (the constraints' limit) | top 15 pins over at ss, 3 at tt (open) | top run |
+| clock-pin slew at typical | 150 ps | quad 121 ps; top 123 ps | quad run, top run |
+| port skew in shift | 1.2 ns | top 0.78 ns | top run |
+| data slew | 0.5 ns (the constraints' limit) | top 12 pins over at ss (1.04 ns), 12 at tt (open) | top run |
 | flat timing across both levels | no negative slack | setup +0.806 ns (ss), hold +0.077 ns (ff), flow parasitics | 7db84f4, scripts/flat_timing |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | 7db84f4, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 18 of 20; top 27 of 30, 16 of 20 | 5f53c42, sign-off mutants |
@@ -53,8 +53,10 @@ quad) and 2 gives the nearest count to 110,000.
 
 Open items:
 
-- Top sign-off: port skew of the fabric registers in shift (1.44 ns against 1.2 ns) and 15 pins over the
-  data slew limit on the test_mode net into the collars' chip select muxes. See the run records in runs/.
+- Top sign-off: 12 pins over the data slew limit on the test_mode net into the collars' chip select muxes.
+  test_mode is held by case analysis in every mode, so the flow's repair leaves the net alone; freeing it
+  in the flow took setup to -0.98 ns in a trial, so it was not adopted.
+- Flat timing across both levels holds shift hold at ff by only +0.004 ns.
 - The flow's own timing and the sign-off timer read the same setup slack on the last top build (+1.014 and
   +1.016 ns), but on the build before they differed by about 0.9 ns; that difference is not explained.
 - Flat timing across both levels uses the flow's parasitics.
