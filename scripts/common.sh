@@ -40,8 +40,14 @@ flat_environment() {
   export CORNER=$corner FLOW_BUILD=${FLOW_BUILD:-$build}
   export TECH_LEF=${TECH_LEF:-$platform/lef/sky130_fd_sc_hd.tlef}
   export CELL_LEF=${CELL_LEF:-$platform/lef/sky130_fd_sc_hd_merged.lef}
-  export TOP_NETLIST=$build/zrf_top/08_finish.v QUAD_NETLIST=$build/zrf_quad/08_finish.v
-  export TOP_SPEF=$build/zrf_top/08_finish_$corner.spef QUAD_SPEF=$build/zrf_quad/08_finish_$corner.spef
+  # the final netlists and extracted parasitics that the sign-off run of each level wrote
+  local signoff=${SIGNOFF_OUT:-$build/signoff} extraction
+  case $corner in
+    slow) extraction=ss_100C_1v60 ;;
+    fast) extraction=ff_n40C_1v95 ;;
+  esac
+  export TOP_NETLIST=$signoff/zrf_top/layout/final.v QUAD_NETLIST=$signoff/zrf_quad/layout/final.v
+  export TOP_SPEF=$signoff/zrf_top/parasitics/$extraction.spef QUAD_SPEF=$signoff/zrf_quad/parasitics/$extraction.spef
   MACRO_LEFS=
   LIBERTY=$cell_lib
   for sram in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
