@@ -226,67 +226,92 @@ signoff-scan-shift-zrf_top:
 	  -chains $(BUILD)/zrf_top/scan_chains.tsv -quad_netlist $(call stage_file,zrf_quad,finish).v \
 	  -quad_chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
 
-# Hand-off views in one folder. The flow's results are copied, and the constraints of each mode are
-# written from the final database, where the port budgets that follow the clock tree take their values.
+# Hand-off views in one folder, packed from the release build without running the flow. GDS, abstracts,
+# timing views and chain order come from each level's flow. Netlist and parasitics come from its sign-off
+# run, because that export is the netlist that sign-off judged and the one its parasitics name. The
+# constraints of each mode are written from the final database, where the port budgets that follow the
+# clock tree take their values. A source that is missing, or older than what it was made from, stops it.
 HANDOFF := $(BUILD)/handoff
-CORNERS := slow typical fast
+CORNERS := ss tt ff
+flow_corner_ss := slow
+flow_corner_tt := typical
+flow_corner_ff := fast
+signoff_corner_ss := ss_100C_1v60
+signoff_corner_tt := tt_025C_1v80
+signoff_corner_ff := ff_n40C_1v95
 MODES := $(sort $(foreach level,$(LEVELS),$($(level)_MODES)))
 
-$(HANDOFF)/%.gds: $(BUILD)/%/08_finish.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# source file, the command that makes it, and the files it was made from
+define handoff_source
+@[[ -s $(1) ]] || { echo "handoff: missing $(1), which $(2) makes"; exit 1; }
+@for base in $(3); do \
+  [[ -e $$base ]] || { echo "handoff: missing $$base, from which $(1) was made"; exit 1; }; \
+  [[ ! $$base -nt $(1) ]] || { echo "handoff: $(1) is older than $$base, so $(2) must run again"; exit 1; }; \
+done
+endef
 
-$(HANDOFF)/%.v: $(BUILD)/%/08_finish.odb
-	@mkdir -p $(@D)
-	cp $(call stage_file,$*,finish).v $@
+# a checksum file from an earlier run must not outlive a view that this run replaces
+handoff-begin:
+	@mkdir -p $(HANDOFF)
+	@rm -f $(HANDOFF)/SHA256SUMS
 
-$(HANDOFF)/%_scan_chains.tsv: $(BUILD)/%/08_finish.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/$*/scan_chains.tsv $@
+$(HANDOFF)/%.gds: FORCE | handoff-begin
+	$(call handoff_source,$(BUILD)/$*/08_finish.gds,make views DESIGN=$*,$(call stage_file,$*,finish).odb $($*_GDS))
+	cp $(BUILD)/$*/08_finish.gds $@
 
-$(HANDOFF)/%.lef: $(BUILD)/%/views.done
-	@mkdir -p $(@D)
+$(HANDOFF)/%.lef: FORCE | handoff-begin
+	$(call handoff_source,$(BUILD)/$*/$*.lef,make views DESIGN=$*,$(call stage_file,$*,finish).odb)
 	cp $(BUILD)/$*/$*.lef $@
 
+$(HANDOFF)/%.v: FORCE | handoff-begin
+	$(call handoff_source,$(SIGNOFF_OUT)/$*/layout/final.v,make signoff-run-$*,$(call stage_file,$*,finish).def)
+	cp $(SIGNOFF_OUT)/$*/layout/final.v $@
+
 define corner_views
-$$(HANDOFF)/%_$(1).lib: $$(BUILD)/%/views.done
-	@mkdir -p $$(@D)
-	cp $$(BUILD)/$$*/$$*_$(1).lib $$@
+$$(HANDOFF)/%_$(1).lib: FORCE | handoff-begin
+	$$(call handoff_source,$$(BUILD)/$$*/$$*_$(flow_corner_$(1)).lib,make views DESIGN=$$*,$$(call stage_file,$$*,finish).odb)
+	cp $$(BUILD)/$$*/$$*_$(flow_corner_$(1)).lib $$@
+
+$$(HANDOFF)/%_$(1).spef: FORCE | handoff-begin
+	$$(call handoff_source,$$(SIGNOFF_OUT)/$$*/parasitics/$(signoff_corner_$(1)).spef,make signoff-run-$$*,$$(call stage_file,$$*,finish).def)
+	cp $$(SIGNOFF_OUT)/$$*/parasitics/$(signoff_corner_$(1)).spef $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call corner_views,$(corner))))
 
-# extraction at the slow and fast corners comes from the finish stage, the typical one from the views
-$(HANDOFF)/%_slow.spef: $(BUILD)/%/08_finish.odb
-	@mkdir -p $(@D)
-	cp $(call stage_file,$*,finish)_slow.spef $@
-
-$(HANDOFF)/%_fast.spef: $(BUILD)/%/08_finish.odb
-	@mkdir -p $(@D)
-	cp $(call stage_file,$*,finish)_fast.spef $@
-
-$(HANDOFF)/%_typical.spef: $(BUILD)/%/views.done
-	@mkdir -p $(@D)
-	cp $(BUILD)/$*/views_typical.spef $@
-
 define mode_constraints
-$$(HANDOFF)/%_$(1).sdc: $$(BUILD)/%/08_finish.odb flow/lib/sdc.tcl $$(wildcard constraints/*.sdc)
-	@mkdir -p $$(@D)
-	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ $$(PNR_RUN) flow/lib/sdc.tcl > $$(BUILD)/$$*/logs/sdc_$(1).log 2>&1 \
-	  || { tail -20 $$(BUILD)/$$*/logs/sdc_$(1).log; exit 1; }
+$$(HANDOFF)/%_$(1).sdc: FORCE | handoff-begin
+	$$(call handoff_source,$$(call stage_file,$$*,finish)_slow.spef,make views DESIGN=$$*,$$(call stage_file,$$*,finish).odb)
+	@mkdir -p $$(@D)/logs
+	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ $$(PNR_RUN) flow/lib/sdc.tcl > $$(@D)/logs/sdc_$$*_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/sdc_$$*_$(1).log; exit 1; }
 endef
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 
-$(HANDOFF)/bist_register_map.rst: doc/interface.rst
-	@mkdir -p $(@D)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  found = re.search(r"^Registers\n-+\n.*?(?=^\S[^\n]*\n-+\n|\Z)", text, re.M | re.S); \
-	  found or sys.exit("no section Registers in " + sys.argv[1]); print(found.group(0).rstrip())' $< > $@
+# The chain order is written when the chains are stitched, after the floorplan. The chain map is read
+# against the netlist of the hand-off, and the top's also follows its chains through the quads.
+$(HANDOFF)/%_scan_chains.tsv: FORCE | handoff-begin
+	$(call handoff_source,$(BUILD)/$*/scan_chains.tsv,make views DESIGN=$*,$(call stage_file,$*,floorplan).odb)
+	cp $(BUILD)/$*/scan_chains.tsv $@
+
+zrf_top_CHAIN_MAP_ARGS := -quad_chains $(HANDOFF)/zrf_quad_scan_chains.tsv -quad_netlist $(HANDOFF)/zrf_quad.v
+$(HANDOFF)/zrf_top_chain_map.tsv: $(HANDOFF)/zrf_quad_scan_chains.tsv $(HANDOFF)/zrf_quad.v
+
+$(HANDOFF)/%_chain_map.tsv: $(HANDOFF)/%_scan_chains.tsv $(HANDOFF)/%.v scripts/scan_chain_map.tcl
+	scripts/scan_chain_map.tcl -top $* -chains $(HANDOFF)/$*_scan_chains.tsv -netlist $(HANDOFF)/$*.v \
+	  $($*_CHAIN_MAP_ARGS) -out $@
+
+$(HANDOFF)/bist_register_map.rst: doc/interface.rst doc/specification.rst scripts/bist_register_map.tcl | handoff-begin
+	scripts/bist_register_map.tcl -interface doc/interface.rst -specification doc/specification.rst -out $@
 
 handoff_files = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level), \
-  .gds .lef .v _scan_chains.tsv $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  .gds .lef .v _scan_chains.tsv _chain_map.tsv $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$($(level)_MODES),_$(mode).sdc))) $(HANDOFF)/bist_register_map.rst
 
+# Files of an earlier hand-off that this one does not make stop it, rather than stand unchecked beside it.
 handoff: $(handoff_files)
+	@others=$$(cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name SHA256SUMS -printf '%f\n' | sort | \
+	  grep -vxF -f <(printf '%s\n' $(notdir $(handoff_files))) || true); \
+	[[ -z $$others ]] || { echo "handoff: $(HANDOFF) holds files that are no views of this hand-off:" $$others; exit 1; }
 	cd $(HANDOFF) && sha256sum $(notdir $(handoff_files)) > SHA256SUMS
 
 clean:
@@ -297,4 +322,4 @@ FORCE:
 # project checks
 -include scripts/ci.mk
 
-.PHONY: all clean early equiv handoff image signoff views FORCE $(ALL_STAGES) $(LEVELS)
+.PHONY: all clean early equiv handoff handoff-begin image signoff views FORCE $(ALL_STAGES) $(LEVELS)

@@ -1,72 +1,207 @@
 Androsace-ZRF integration notes
 ===============================
 
-``zrf_top`` is delivered as one hard block for the chip. It contains the nine SRAMs, the BIST controller and
-collars, the scan chains of its own logic and four placed and routed copies of the partition ``zrf_quad``.
-The chip places the block, feeds its supplies at the met5 strap ends on its west and east edges, drives its
-three clocks and two resets, and connects the pins by edge as the interface document gives them
-(Androsace-ZRF interface, section Top-level ports).
+``zrf_top`` is delivered as one hard block of 3,290 by 1,645 um. It contains the nine SRAMs, the BIST
+controller and its collars, the scan chains of its own logic and four placed and routed copies of the
+partition ``zrf_quad``. The chip places the block, feeds its supplies at the met5 strap ends on the west and
+east edges, drives its three clocks and two resets, and connects the pins by edge. The function behind the
+ports is given in the interface document (Androsace-ZRF interface).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff``. Each is built from the committed files and the
-installed tools, and none is committed.
+``make handoff`` packs the views of the release build into ``build/handoff``, or into the folder that
+``HANDOFF`` names, and writes ``SHA256SUMS`` over them. It runs no stage of the flow. It stops, naming the
+command that remakes it, when a view is missing or older than the layout it was made from, and it stops
+when the folder holds files that are no views of this hand-off. None of the views is committed.
 
-==============================  ==========================================================
-view                            content
-==============================  ==========================================================
-``LEVEL.gds``                   each level; the top's holds the quads and the SRAMs, the
-                                quad's has its pin shapes on the drawing datatype
-``LEVEL.lef``                   abstracts of the quad and of the top
-``LEVEL_CORNER.lib``            timing views at slow, typical and fast
-``LEVEL.v``                     final netlists with scan
-``LEVEL_CORNER.spef``           extracted parasitics
-``LEVEL_MODE.sdc``              constraints of each mode (func and shift for the quad,
-                                func, bist and shift for the top)
-``LEVEL_scan_chains.tsv``       the chain map (chain, position, instance, clock domain)
-``bist_register_map.rst``       the register section of the interface document
-``SHA256SUMS``                  checksums of the files above
-==============================  ==========================================================
+===========================  ==========================================================================
+view                         content
+===========================  ==========================================================================
+``zrf_top.gds``              the block, with the quads and the SRAMs merged in
+``zrf_top.lef``              abstract of the block
+``zrf_top_CORNER.lib``       timing views of the block at ``ss`` (1.60 V, 100 C), ``tt`` (1.80 V, 25 C)
+                             and ``ff`` (1.95 V, −40 C)
+``zrf_top.v``                final netlist with the scan chains, with the quads and SRAMs as instances
+``zrf_top_CORNER.spef``      parasitics of the top at the same three corners
+``zrf_top_MODE.sdc``         constraints of the modes ``func``, ``bist`` and ``shift``
+``zrf_quad.*``               the same views of the partition (``func`` and ``shift`` constraints), from
+                             which the top was built
+``LEVEL_scan_chains.tsv``    the order of every chain (chain, position, flop, clock domain)
+``LEVEL_chain_map.tsv``      one row a chain, with its ``scan_in`` and ``scan_out`` pins, length, first and
+                             last flop, and clock domain
+``bist_register_map.rst``    registers, access rules and run rules of the memory BIST
+===========================  ==========================================================================
 
-Supplies and power grid
------------------------
+The netlists and parasitics are those that the sign-off run of each level exported and extracted, so the
+two name the same nets. The timing views are written one corner at a time from the functional
+constraints without their driving cells, so the chip's own drivers time into them. The mode constraints are
+written from the final layout, where the port budgets carry the clock arrival as a reference pin. Every
+chain in a chain map is traced in the netlist from its ``scan_in`` pin to its first flop and from its last
+flop to its ``scan_out`` pin, and the top's map also follows the 32 chains that run through the quads.
 
-The block has one supply pair, VPWR and VGND on the cells and vccd1 and vssd1 on the SRAMs, joined in the
-top's grid. The top owns met5. Its straps run east to west and end in pins on the west and east edges, so
-the chip's grid must reach both ends of every strap. The block's IR-drop share is 2.0% for the top and
-1.0% for a quad, at 10 mW a 256x32 macro and 14 mW for the 512x32 macro. The chip's own grid takes what
-is left of the 3% budget. No routing of the chip may cross the block on met1 to met5.
+Placement and pins
+------------------
 
-Clocks and resets
------------------
+With the block in R0 its pins lie on the die edge, on met3 (1.0 by 0.3 um) on the west and east
+edges and on met2 (0.28 by 1.0 um) on the north and south edges, at a pitch of 2.04 um. The abstract
+obstructs met1 to met5 over the whole block, so no wire of the chip may cross it. The positions below are
+pin centres, counted from the south-west corner.
 
-``core_clk`` (9.433 ns) enters on the west edge and ``fab_clk`` (20 ns, asynchronous to the core) on the
-north edge. ``scan_clk`` (40 ns) enters on the south edge and drives both trees while ``test_mode`` is 1.
-The two clock roots are the clock muxes ``u_core_clock_mux`` and ``u_fab_clock_mux``. Port budgets count
-from the mean clock arrival at the block's registers, so the chip times its side against that arrival,
-which the timing views and the SDC give.
+=====  =====  ================================================================  ===================
+edge   layer  ports, south to north or west to east                             position (um)
+=====  =====  ================================================================  ===================
+west   met3   ``trk_valid``, ``trk_data``                                       y 459 to 504
+west   met3   ``hit_sof``, ``hit_data``                                         y 514 to 633
+west   met3   ``core_rst_n``, ``core_clk``                                      y 643 to 645
+east   met3   ``res_valid``, ``res_data``                                       y 459 to 504
+north  met2   ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,      x 1,797 to 1,983
+              ``ahb_haddr``, ``ahb_hready``, ``ahb_hwdata``, ``fab_rst_n``,
+              ``fab_clk``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+south  met2   ``test_mode``, ``scan_en``, ``scan_clk``, scan bits 32 to 40      x 293 to 334
+south  met2   scan bits 0 to 7                                                  x 1,186 to 1,216
+south  met2   scan bits 8 to 15                                                 x 1,875 to 1,906
+south  met2   scan bits 16 to 23                                                x 2,564 to 2,595
+south  met2   scan bits 24 to 31                                                x 3,206 to 3,237
+=====  =====  ================================================================  ===================
 
-``core_rst_n`` is asserted asynchronously and released inside the block on ``core_clk``. It must stay low
-for at least 60 ns. ``fab_rst_n`` is the AHB HRESETn and must be released synchronously to ``fab_clk`` by
-the fabric, as AHB requires. A core reset leaves all nine tables undefined: software must reload the
-offset table and the eight mask tables before it sets CTRL.RUN.
+The ``scan_in`` and ``scan_out`` pins of each chain stand side by side. Bits 8q to 8q+7 lie in the gap
+east of the B mask macro of quad q.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS, which joins VPWR and VGND of the cells and the quads and vccd1
+and vssd1 of the SRAMs. The top's grid ends in met5 straps that run east to west across the block, 3.0 um
+wide at a pitch of 100 um for each net, and two straps 1.74 um wide of each net lie over the offset table.
+Every strap ends in a pin 1.6 um deep on the west edge and another on the east edge, 18 straps of VDD and
+19 of VSS. The chip's grid must reach both ends of every strap, because the block's IR drop was analysed
+with the supply at all strap ends and nowhere else.
+
+The static IR drop limit of 3% a rail is shared between the levels of the block, whose drops add. The top
+takes 2.0% and a quad 1.0%. These shares use the whole 3%, so no part of it is left for the chip's grid,
+and the drop of that grid up to the strap ends must be budgeted by the chip on its own. The sign-off runs
+measured 1.29% for the top at 219 mW and 0.018% for a quad, so about 1.7% of the 3% is unused at that
+power. Those figures are estimates (section Estimates).
+
+Clocks
+------
+
+============  =====  ========  ==============================  =================================================
+clock         edge   period    tree root                       drives
+============  =====  ========  ==============================  =================================================
+``core_clk``  west   9.433 ns  output of ``u_core_clock_mux``  core logic, SRAM clocks, the quads' ``core_clk``
+``fab_clk``   north  20 ns     output of ``u_fab_clock_mux``   AHB slave and the fabric side of the bridge
+``scan_clk``  south  40 ns     both muxes, in ``test_mode``    both trees
+============  =====  ========  ==============================  =================================================
+
+``fab_clk`` is asynchronous to ``core_clk``. Each root mux stands beside its clock pin, so that the tree
+starts at the edge. The quads' clock pins are sinks of the core tree, balanced against the top's registers
+with the insertion delay of the quad's timing view, and the clock pins of each SRAM sit on the leaf of its
+own capture registers. The port budgets count from the mean clock arrival at the block's registers, so the
+chip must time its side against that arrival, which the mode constraints give.
+
+Resets
+------
+
+Both resets are active low.
+
+================  ===========================================  ==============================================
+reset             minimum length                               release
+================  ===========================================  ==============================================
+``core_rst_n``    60 ns (three ``fab_clk`` periods)            at any time, since the block releases it on
+                                                               ``core_clk`` and in the fabric domain
+``fab_rst_n``     one ``fab_clk`` period with a rising edge    by the fabric, synchronous to ``fab_clk``
+================  ===========================================  ==============================================
+
+A core reset clears the core state, among it CTRL, the counts and the BIST results, and leaves all nine
+tables undefined. While it lasts, and for two
+``fab_clk`` cycles after it, every AHB transfer ends with ERROR. A fabric reset clears only the AHB slave and
+abandons the transfer in progress. A table write in flight may then be done or not, and the other table
+words and the registers are kept. ``fab_rst_n`` is timed
+as an AHB input (section Port budgets), and ``core_rst_n`` within one core period from the pin, without a
+hold check.
 
 Bring-up sequence
 -----------------
 
-1. Release ``fab_rst_n`` and ``core_rst_n``.
-2. Optionally start BIST (BIST_CTRL.START), wait for STATUS.BIST_DONE and read BIST_RESULT and
-   BIST_ADDR_0 to BIST_ADDR_8. BIST overwrites every table.
-3. Load the offset table and the eight mask tables over AHB while RUN is clear.
-4. Set CTRL.RUN. Intake starts at the next ``hit_sof``.
-5. To reload tables, clear RUN, wait for STATUS.IDLE, load, and set RUN again.
+1. Start ``core_clk`` and ``fab_clk`` with ``test_mode`` and ``scan_en`` at 0, and hold both resets for at
+   least their minimum lengths.
+2. Release ``fab_rst_n`` on ``fab_clk`` and ``core_rst_n`` at any time. Repeat an AHB read of STATUS until
+   it is answered with OKAY.
+3. If the memories are to be tested, run BIST now (section Memory BIST).
+4. Load the offset table and the eight mask tables over AHB while CTRL.RUN is clear. The address map is in
+   the interface document (section Address map) and the word formats in the specification
+   (Androsace-ZRF specification, section Data formats).
+5. Set CTRL.RUN. Intake starts at the next ``hit_sof``.
 
-Test
+After every core reset the tables must be loaded again before RUN is set, from step 4. To change a table
+while the trigger runs, clear RUN, wait until STATUS.IDLE is set, load the table and set RUN again.
+
+Port budgets
+------------
+
+A budget is the part of the clock period that lies outside the block at ss, 1.60 V, 100 C, given as input
+delay for an input and output delay for an output. The constraints assume that every input is driven as by
+``sky130_fd_sc_hd__buf_4`` and that every output drives 10 fF, and they limit every transition in the block
+to 0.5 ns.
+
+==================================================  ==========  =================  =====================
+ports                                               clock       mode               budget
+==================================================  ==========  =================  =====================
+``hit_sof``, ``hit_data``                           core_clk    func, bist         input 4.2 ns
+``trk_valid``, ``trk_data``                         core_clk    func, bist         input 3.8 ns
+``res_valid``, ``res_data``                         core_clk    func, bist         output 4.7 ns
+AHB inputs and ``fab_rst_n``                        fab_clk     func, bist         input 8.0 ns
+AHB outputs                                         fab_clk     func, bist         output 8.0 ns
+``scan_in``, ``scan_out`` bits 0 to 39              core_clk    func, bist         2.0 ns each way
+``scan_in``, ``scan_out`` bit 40                    fab_clk     func, bist         2.0 ns each way
+every data input                                    scan_clk    shift              input 10 ns
+every data output                                   scan_clk    shift              output 10 ns
+==================================================  ==========  =================  =====================
+
+In shift the tester drives every input within a quarter period after the ``scan_clk`` edge and strobes
+every output a quarter period before the next edge.
+
+Memory BIST
+-----------
+
+A BIST run tests both ports of all nine macros and overwrites every table. It is started over AHB by a
+write of 1 to BIST_CTRL.START, which is taken only with CTRL.RUN clear, STATUS.IDLE set and
+STATUS.BIST_BUSY clear and gets ERROR at any other time. The run ends 30,725 core cycles later with
+STATUS.BIST_DONE set, for which STATUS is read until it shows it. BIST_RESULT then has bit i set
+for every macro i that failed, and BIST_ADDR_i gives its first failing address. Macro i is the A mask macro
+of quad q for i = 2q, the B mask macro for i = 2q + 1, and the offset table for i = 8. The registers are
+given in the interface document (section Registers) and in the hand-off's BIST register map. After a run
+the tables must be loaded before RUN is set.
+
+Scan
 ----
 
-In ``test_mode`` both trees run on ``scan_clk``, the reset synchronizer is bypassed, and the SRAM chip
-selects are held inactive. ``scan_en`` selects shift. Each of the 41 chains has its own ``scan_in[i]`` and
-``scan_out[i]`` on the south edge: bits 8q to 8q+7 are the chains of quad q, bits 32 to 39 the top's core
-chains and bit 40 its fabric chain. The chain maps give the order of every chain. ``scan_out`` is held at 0
-while ``scan_en`` is 0.
+With ``test_mode`` at 1 both clock trees run on ``scan_clk``, the core reset synchronizer is bypassed and
+the SRAM chip selects are held inactive. ``scan_en`` at 1 selects shift, and both resets must stay high
+while the chains shift. Each of the 41 chains has its own ``scan_in`` and ``scan_out`` pin on the south
+edge.
+
+=============  ===============================  ======  =================
+scan bits      chains                           count   flops a chain
+=============  ===============================  ======  =================
+8q to 8q+7     through quad q, core domain      32      479 or 480
+32 to 39       top, core domain                 8       614 or 615
+40             top, fabric domain               1       143
+=============  ===============================  ======  =================
+
+The chain maps give the first and last flop of every chain and the chain order files every flop in order.
+``scan_out`` is held at 0 while ``scan_en`` is 0. ``test_mode`` and ``scan_en`` are static in every mode
+and must be 0 in functional use. The constraints time shift only, so a capture cycle on ``scan_clk`` is not
+timed by the sign-off. The data slew of the ``test_mode`` net into the collars' chip select muxes is over
+the 0.5 ns limit at ss (1.04 ns), which stands open in the top's sign-off.
+
+Estimates
+---------
+
+The kit has only a typical Liberty view of the SRAMs, which sign-off applies at every corner with a 10%
+derate. Every timing figure of a path into or out of a macro is therefore an estimate. These are the
+paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's
+power (219 mW in the top's sign-off run, 170 mW of it in the macros) and the IR drop figures above rest on
+the same view and are estimates too.

@@ -40,8 +40,8 @@ port                    dir  width  clock           edge   budget
 ``scan_clk``            in   1                      south  40 ns period
 ``test_mode``           in   1      static          south  none (case analysis)
 ``scan_en``             in   1      static          south  none (case analysis)
-``scan_in``             in   41     scan_clk        south  input 20 ns in ``shift``
-``scan_out``            out  41     scan_clk        south  output 20 ns in ``shift``
+``scan_in``             in   41     scan_clk        south  input 10 ns in ``shift``
+``scan_out``            out  41     scan_clk        south  output 10 ns in ``shift``
 ======================  ===  =====  ==============  =====  ==================================
 
 ``core_rst_n`` and ``fab_rst_n`` are active low. ``test_mode`` and ``scan_en``
@@ -323,7 +323,18 @@ i    instance            words  table base  BIST_ADDR_i
 A run is started by writing 1 to BIST_CTRL.START and ends when STATUS.BIST_DONE
 is set. The test and the first failing address rule are given in the
 specification, section Memory BIST. A run leaves the tables overwritten, so they
-must be loaded again before RUN is set.
+must be loaded again before RUN is set. Software runs it as follows.
+
+1. Clear CTRL.RUN and read STATUS until IDLE is set.
+2. Write 1 to BIST_CTRL.START. The write gets ERROR and starts nothing unless
+   RUN is clear, IDLE is set and BIST_BUSY is clear.
+3. Read STATUS until BIST_DONE is set. The run takes 30,725 core cycles from the
+   start pulse, and register reads get OKAY during it.
+4. Read BIST_RESULT. For each bit i that is set, BIST_ADDR_i gives the first
+   failing address of macro i. A macro whose bit is clear reports address 0.
+5. Load all nine tables again before RUN is set.
+
+The results and BIST_DONE are kept until the next START or a core reset.
 
 Outputs in every cycle
 ----------------------
