@@ -48,7 +48,12 @@ set_case_analysis 1 [get_ports fab_rst_n]
 # The bridge joins the fabric and core trees, which both carry scan_clk in
 # shift mode but are not balanced against each other. No path across the
 # bridge carries data in shift, so the four crossings keep no hold check.
-# Chains never leave their clock domain, so no scan path crosses either.
+# Chains never leave their clock domain, so no scan path crosses either. The
+# bridge noise pass of the scan shift simulation holds the routed netlist to
+# this. It reads the -to patterns below, drives the functional input of every
+# flop that they name, and the output of each one without a scan input, with
+# 0, 1 and X at both edges of scan_clk, and every chain must still flush
+# exactly.
 
 # Payload into the core registers. Every register that the payload reaches
 # is a scan flop with scan_en held at 1, so it takes its scan input and not

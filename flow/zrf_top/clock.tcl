@@ -97,6 +97,9 @@ read_constraints
 set_wire_estimates
 estimate_parasitics -placement
 report_clock_skew
+source flow/zrf_top/static.tcl
+split_tie_nets
+repair_static_inputs
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement

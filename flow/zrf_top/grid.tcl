@@ -49,10 +49,10 @@ if {$strap_offset eq ""} {
 }
 
 # Each met5 strap is fed at both ends, so its worst drop is I*R/8 at the
-# middle. With P = 250 mW over the 5.4 mm2 die at 1.8 V, J = 2.6e-8 A/um2.
-# A strap of width w serving a band of pitch p across the die width L
-# carries J*p*L and drops J*Rs*L^2*p/(8*w). The top's 2.0% share (36 mV),
-# with Rs = 0.0285 ohm/sq and L = 3.29 mm, gives p <= 36*w.
+# middle. A strap of width w serving a band of pitch p across the die width L
+# carries J*p*L and drops J*Rs*L^2*p/(8*w). The top's 2.0% share of 1.60 V
+# (32 mV), with Rs = 0.0285 ohm/sq, gives p <= 35*w up to about 200 mW over
+# the die.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $flow(rail_width) -followpins
 add_pdn_stripe -grid core -layer met4 -width $flow(met4_width) -pitch $flow(met4_pitch) -offset [expr {$flow(met4_pitch) / 2}]

@@ -7,6 +7,13 @@ set flow(modes) {
 }
 set flow(free_inputs) {scan_en}
 
+# test inputs held static in every mode, with their functional values
+set flow(static_inputs) {test_mode 0}
+set flow(static_slew_margin) 20
+
+# modes that join the functional one in the routed hold repair, with corners
+set flow(hold_modes) {shift fast}
+
 # The SRAMs come in as run-time views under the build folder: Liberty
 # without the 0.04 ns pin slew limit, and LEF with antenna gate areas on the
 # inputs. The quads come in as the Liberty views of their own flow and a copy
@@ -79,6 +86,7 @@ set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.05
+set flow(eco_rounds) 3
 set flow(clock_cluster_size) 20
 set flow(clock_cluster_diameter) 60
 set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_4

@@ -39,7 +39,7 @@ zrf_top_BLACKBOXES := zrf_quad
 $(BUILD)/zrf_top/stamps/synth: $(zrf_top_SYNTH_LIBS) $(zrf_top_SYNTH_LEFS)
 
 # files that the floorplan sources, and the views that every stage reads
-zrf_top_INPUTS := flow/zrf_top/grid.tcl flow/zrf_top/utilization.tcl $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES) \
+zrf_top_INPUTS := flow/zrf_top/grid.tcl flow/zrf_top/utilization.tcl flow/zrf_top/static.tcl $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES) \
   $(TOP_VIEWS)/zrf_quad.lef
 $(BUILD)/zrf_top/stamps/floorplan: $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES) $(TOP_VIEWS)/zrf_quad.lef
 

@@ -1,0 +1,99 @@
+# Static test inputs are held by case analysis in every mode, so repair would
+# never see their slews. Their nets get an electrical repair of their own with
+# the case lifted for that pass alone, and set again before timing repair.
+# The pass repairs every other net as well, and keeps a slew margin for the
+# routes still to come, since a repair to the limit itself ended 4% over it once
+# extracted.
+proc repair_static_inputs {} {
+  foreach {port value} $::flow(static_inputs) {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::flow(static_slew_margin)
+  foreach {port value} $::flow(static_inputs) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# pins over the slew limit, on the static nets too
+proc static_slew_violations {} {
+  foreach {port value} $::flow(static_inputs) {
+    unset_case_analysis [get_ports $port]
+  }
+  set count [sta::max_slew_violation_count]
+  foreach {port value} $::flow(static_inputs) {
+    set_case_analysis $value [get_ports $port]
+  }
+  return $count
+}
+
+# The flow's constraints are those of the functional mode. Other modes join as
+# scenes of their own for hold repair, each at the corners that its entry in
+# flow(hold_modes) names. A scene keeps the parasitics that it was made with,
+# so each extraction gets scenes of its own, named after the extraction.
+proc read_hold_modes {prefix} {
+  set extraction [lindex [split [file tail $prefix] _] end]
+  foreach {mode corners} $::flow(hold_modes) {
+    set_mode $mode
+    foreach corner $corners {
+      set scene ${mode}_${corner}_$extraction
+      read_spef -name $scene ${prefix}_$corner.spef
+      define_scene $scene -mode $mode -liberty $::flow(liberty,$corner) -spef $scene
+    }
+    read_sdc -mode $mode [dict get $::flow(modes) $mode]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# The collar muxes are under dont_touch, so the split of the tie cells leaves
+# the one tie-high of their chip select inputs driving all nine collars, and
+# repair then buffers it die-wide, over the slew limit at its far end. Each
+# collar input gets a tie cell of its own, with the mux's dont_touch lifted for
+# the split alone. Buffers that repair put behind a tie cell are taken out.
+proc split_tie_nets {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$cell getMaster] getName]]} {
+          lappend buffers [$cell getName]
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        } elseif {[$cell isDoNotTouch] && [lsearch -exact $held $cell] < 0} {
+          lappend held $cell
+        }
+      }
+    }
+  }
+  puts "split_tie_nets: [llength $buffers] buffers behind tie cells, [llength $held] loads under dont_touch"
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  foreach cell $held {
+    $cell setDoNotTouch 0
+  }
+  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+  foreach cell $held {
+    $cell setDoNotTouch 1
+  }
+}
