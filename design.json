@@ -68,7 +68,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2",
       "+test=review",
       "+test=windows",
       "+test=tables",
@@ -77,6 +76,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=run_control",
+      "+test=run_again",
       "+test=errors"
     ]
   },

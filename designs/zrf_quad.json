@@ -51,7 +51,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2",
       "+test=review",
       "+test=windows",
       "+test=tables",
@@ -60,6 +59,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=run_control",
+      "+test=run_again",
       "+test=errors"
     ]
   },

@@ -232,7 +232,10 @@ given with its fix and the run that covers it.
        it, no frame starts, so intake begins at a+31 and the tracks are
        ignored. The documents give both outcomes.
      - The specification now judges each ``hit_sof`` by RUN in its own cycle, so the ``hit_sof`` at a+15 starts a frame and aborts the finishing one, which is what the intake logic does.
-     - no directed run yet (listed as open in README)
+     - ``+test=run_again``. At every clock phase that it tried, two chained CTRL
+       writes set RUN again 15 to 17 cycles after the clear, so no ``hit_sof``
+       can come between the set and word 15. The run covers the frame that
+       finishes and a ``hit_sof`` in the last cycle before the set.
    * - DR-19
      - low
      - The quad's ``scan_in`` and ``scan_out`` budgets are 5.0 ns on its clock
@@ -285,3 +288,31 @@ the counts of the 41 chains, the holding and payload registers of the bridge,
 the acknowledge synchronizer that resets to 1, the abandoned table access, the
 one-cycle lag of STATUS and the counts, the mask schedule under aborts and the
 minimum reset lengths.
+
+Timing exceptions
+-----------------
+
+Each exception of the constraints inside one clock tree rests on an argument
+written beside it, and each argument has a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - exception
+     - argument
+     - covered by
+   * - ``u_mask_seq.table_macro_q`` to ``u_regs.bridge_rdata``, setup 3,
+       hold 2, in ``func`` and ``bist``
+     - The select loads on the edge after a table read starts, three edges
+       before the read data register takes the word, and no other access is
+       accepted in between (specification, section Memories).
+     - ``scripts/exceptions_check``, an assertion bound into the RTL for all
+       twelve bench runs, seen to fail on ``tests/cases/table_select_late.patch``
+   * - the four hold false paths across the bridge in ``shift``
+     - Every endpoint is a scan flop that takes its scan input while
+       ``scan_en`` is 1, or a synchronizer first stage that feeds only such a
+       flop, so nothing that they capture reaches a chain.
+     - the bridge noise pass of the top's scan shift simulation on the routed
+       netlist (359 pins driven with 0, 1 and X), seen to fail on noise at a
+       scan input and on two patched netlists

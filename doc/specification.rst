@@ -360,6 +360,12 @@ estimates. The same Liberty sets a 0.04 ns slew limit on the address and
 mask pins that no kit cell can meet. That limit is handled in the sign-off
 configuration with a written reason.
 
+An AHB read of a mask table takes its word from the capture register that the
+macro select ``u_mask_seq.table_macro_q`` names, and the select loads only on
+the edge after the access starts, three edges before the read data register of
+the bridge takes the word. The core accepts no other access in between, so the
+select holds for the three cycles that the constraints give this path.
+
 A core reset is asserted asynchronously and can fall next to a macro clock
 edge, so it leaves all nine tables undefined. They must be reloaded before RUN
 is set. The testbench scrambles them at every core reset.
@@ -692,8 +698,8 @@ With ΔV = 2.0% of 1.60 V = 32 mV, ρ = 0.0285 ohm/sq (met5) and L = 3,500 um,
 the limit is P/w ≤ 7.3·10⁻⁷ / J, J in A/um². A pitch of about 35 times the
 strap width holds the met5 drop within the share up to J = 21 mA/mm², about
 200 mW over the die at 1.60 V. The top's met4 straps and vias take part of the
-same share, so the pitch is not made wider than that. The sign-off drop at the
-power of the sustained workload decides (not yet measured).
+same share, so the pitch is not made wider than that. The sign-off analysis of
+the routed layout, at the power of the sustained workload, decides.
 
 Clock tree
 ----------

@@ -4,7 +4,7 @@ CI_OUT = $(BUILD)/ci
 CI_CORES ?= 8
 
 CI_STEPS := \
-  bench-zrf_quad bench-zrf_top \
+  bench-zrf_quad bench-zrf_top exceptions \
   mutants-zrf_quad mutants-zrf_top \
   flow-zrf_quad flow-zrf_top \
   flow-check-zrf_quad flow-check-zrf_top \
@@ -20,6 +20,9 @@ ci_needs = test -f $(CI_OUT)/$(1).passed || { echo "not run: $(1) did not pass";
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/signoff_$*
+
+ci-exceptions:
+	@BUILD=$(BUILD) scripts/exceptions_check
 
 ci-mutants-%:
 	@$(call ci_needs,bench-$*)
@@ -51,7 +54,7 @@ ci-floorplan-%:
 	@BUILD=$(BUILD) scripts/floorplan_check $* || scripts/pending_lists floorplan_check
 
 # The project's own checks of the final layouts, for make signoff.
-own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks
+own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
 
 reset-xcheck:
 	BUILD=$(BUILD) scripts/reset_xcheck
@@ -66,8 +69,11 @@ flat-timing:
 clock-report:
 	BUILD=$(BUILD) scripts/clock_report
 
+exceptions-check:
+	BUILD=$(BUILD) scripts/exceptions_check
+
 floorplan-checks:
 	BUILD=$(BUILD) scripts/floorplan_check zrf_quad
 	BUILD=$(BUILD) scripts/floorplan_check zrf_top
 
-.PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks
+.PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
