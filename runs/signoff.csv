@@ -17,17 +17,17 @@ zrf_quad,wire_length_um,752153
 zrf_top,bench_cycles,1945
 zrf_top,bench_latency_cycles,17
 zrf_top,bench_tracks_per_frame,8
-zrf_top,cell_area_um2,312655
+zrf_top,cell_area_um2,315493
 zrf_top,core_area_um2,5.30054e+06
 zrf_top,die_area_um2,5.41205e+06
 zrf_top,excepted_endpoints,777
 zrf_top,exceptions,24
-zrf_top,hold_slack_ns,0.074144
+zrf_top,hold_slack_ns,0.096485
 zrf_top,max_delays_ns,43.433
 zrf_top,multicycles,5
 zrf_top,period_ns,9.433
-zrf_top,power_mw,218.649
-zrf_top,setup_slack_ns,0.832307
+zrf_top,power_mw,218.691
+zrf_top,setup_slack_ns,1.08434
 zrf_top,synth_cells,9940
 zrf_top,timed_endpoints,41332
-zrf_top,wire_length_um,3.14534e+06
+zrf_top,wire_length_um,3.13886e+06
