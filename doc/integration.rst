@@ -194,8 +194,8 @@ scan bits      chains                           count   flops a chain
 The chain maps give the first and last flop of every chain and the chain order files every flop in order.
 ``scan_out`` is held at 0 while ``scan_en`` is 0. ``test_mode`` and ``scan_en`` are static in every mode
 and must be 0 in functional use. The constraints time shift only, so a capture cycle on ``scan_clk`` is not
-timed by the sign-off. The data slew of the ``test_mode`` net into the collars' chip select muxes is over
-the 0.5 ns limit at ss (1.04 ns), which stands open in the top's sign-off.
+timed by the sign-off. The ``test_mode`` net runs die-wide with a buffer tree of its own, within the
+0.5 ns slew limit at every corner.
 
 Estimates
 ---------

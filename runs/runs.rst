@@ -15,7 +15,11 @@ run                 level     stage         WNS      TNS     hold    overflow   
 13:50               zrf_top   sign-off      +0.092   0       +0.067  0           0      60.7%   2026-12-25-top-second-signoff.rst
 7db84f4, 14:38      zrf_top   sign-off      +1.016   0       +0.073  0           0      60.7%   2026-12-25-top-second-signoff.rst
 recorded, OPEN      zrf_top   sign-off      +0.832   0       +0.074  0           0      60.7%   2026-12-25-top-second-signoff.rst
+20eb715             zrf_top   slew, slack   +1.084   0       +0.096  0           -      60.7%   2026-12-25-closure.rst
+85d5442, release    zrf_quad  sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-release.rst
+85d5442, release    zrf_top   sign-off      +1.084   0       +0.096  0           0      60.7%   2026-12-25-release.rst
 ==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
-sign-off rows' DRC column is the kit deck's count; every routed row had no router violation.
+sign-off rows' DRC column is the kit deck's count; every routed row had no router violation. The 20eb715
+row is a run of the electrical, slack, clocks, antenna and routing checks alone, without the decks.
