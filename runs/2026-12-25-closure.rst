@@ -112,4 +112,6 @@ after 20 minutes were not seen again, so where they sat could not be read, and n
 
 ``.ci/run`` (``make ci``) in a fresh clone of e872141, with an empty HOME and build folder, passed 14 of
 14 steps in 1,352 s (22.5 minutes) at the pinned 6 threads. The benches took 151 and 154 s, the quad's
-mutants 186 s.
+mutants 186 s. On the release commit f1e0dda, which adds the exception assertions as a fifteenth step,
+it passed 15 of 15 in 1,317 s (22.0 minutes): benches 162 and 188 s, exception assertions 15 s, mutants
+187 and 394 s, the quad's flow 70 s and the top's 128 s, early sign-off 19 and 105 s.

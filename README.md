@@ -62,8 +62,9 @@ report, the floorplan checks and the exception assertions all passed in that run
 empty. The RTL is frozen at b320e6e ([runs/2026-12-25-rtl-freeze.rst](runs/2026-12-25-rtl-freeze.rst))
 and has not changed since.
 
-CI (`.ci/run`, which calls `make ci`) passed 14 of 14 steps in a fresh clone of e872141 in 1,352 s (22.5
-minutes) at the pinned thread count.
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of f1e0dda, with an empty
+HOME and build folder, in 1,317 s (22.0 minutes) at the pinned thread count
+([runs/2026-12-25-closure.rst](runs/2026-12-25-closure.rst)).
 
 Open, weak or estimated:
 
