@@ -10,7 +10,8 @@ rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 hints=""
-if [ -d "$(dirname "$netlist")/01_synth_stages" ]; then
+# EQUIV_HINTS=no leaves out the synthesis stages beside a netlist that is not that synthesis (an ECO)
+if [ "${EQUIV_HINTS:-yes}" != no ] && [ -d "$(dirname "$netlist")/01_synth_stages" ]; then
   cp -r "$(dirname "$netlist")/01_synth_stages" "$work/in/stages"
   hints="hints: ['in/stages']"
 fi
