@@ -182,8 +182,9 @@ all: $(LEVELS)
 # add options to the command, such as --only for a partial run, whose verdict then fails the step.
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
-SIGNOFF_STEPS := $(addprefix build-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix run-,$(LEVELS)) \
-  $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
+SIGNOFF_RUNS ?= $(LEVELS)
+SIGNOFF_STEPS = $(addprefix build-,$(LEVELS) $(SIGNOFF_BUILDS)) $(addprefix equiv-,$(LEVELS) $(SIGNOFF_BUILDS)) \
+  $(SIGNOFF_BASE_CHECKS) $(addprefix run-,$(SIGNOFF_RUNS)) $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps
@@ -222,7 +223,7 @@ signoff-scan-shift-zrf_quad:
 	  -chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
 
 signoff-scan-shift-zrf_top:
-	scripts/scan_shift.tcl -top zrf_top -netlist $(call stage_file,zrf_top,finish).v \
+	scripts/scan_shift.tcl -top zrf_top -netlist $(TOP_BUILD)/08_finish.v \
 	  -chains $(BUILD)/zrf_top/scan_chains.tsv -quad_netlist $(call stage_file,zrf_quad,finish).v \
 	  -quad_chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
 
@@ -241,6 +242,11 @@ signoff_corner_tt := tt_025C_1v80
 signoff_corner_ff := ff_n40C_1v95
 MODES := $(sort $(foreach level,$(LEVELS),$($(level)_MODES)))
 
+# the folders of a level's final layout and of its sign-off run; the top's are those of TOP_BUILD and TOP_SIGNOFF
+layout_dir = $(if $(filter zrf_top,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
+layout_build = $(patsubst %/,%,$(dir $(call layout_dir,$(1))))
+signoff_dir = $(SIGNOFF_OUT)/$(if $(filter zrf_top,$(1)),$(TOP_SIGNOFF),$(1))
+
 # source file, the command that makes it, and the files it was made from
 define handoff_source
 @[[ -s $(1) ]] || { echo "handoff: missing $(1), which $(2) makes"; exit 1; }
@@ -256,33 +262,33 @@ handoff-begin:
 	@rm -f $(HANDOFF)/SHA256SUMS
 
 $(HANDOFF)/%.gds: FORCE | handoff-begin
-	$(call handoff_source,$(BUILD)/$*/08_finish.gds,make views DESIGN=$*,$(call stage_file,$*,finish).odb $($*_GDS))
-	cp $(BUILD)/$*/08_finish.gds $@
+	$(call handoff_source,$(call layout_dir,$*)/08_finish.gds,make views DESIGN=$*,$(call layout_dir,$*)/08_finish.odb $($*_GDS))
+	cp $(call layout_dir,$*)/08_finish.gds $@
 
 $(HANDOFF)/%.lef: FORCE | handoff-begin
-	$(call handoff_source,$(BUILD)/$*/$*.lef,make views DESIGN=$*,$(call stage_file,$*,finish).odb)
-	cp $(BUILD)/$*/$*.lef $@
+	$(call handoff_source,$(call layout_dir,$*)/$*.lef,make views DESIGN=$*,$(call layout_dir,$*)/08_finish.odb)
+	cp $(call layout_dir,$*)/$*.lef $@
 
 $(HANDOFF)/%.v: FORCE | handoff-begin
-	$(call handoff_source,$(SIGNOFF_OUT)/$*/layout/final.v,make signoff-run-$*,$(call stage_file,$*,finish).def)
-	cp $(SIGNOFF_OUT)/$*/layout/final.v $@
+	$(call handoff_source,$(call signoff_dir,$*)/layout/final.v,make signoff-run-$*,$(call layout_dir,$*)/08_finish.def)
+	cp $(call signoff_dir,$*)/layout/final.v $@
 
 define corner_views
 $$(HANDOFF)/%_$(1).lib: FORCE | handoff-begin
-	$$(call handoff_source,$$(BUILD)/$$*/$$*_$(flow_corner_$(1)).lib,make views DESIGN=$$*,$$(call stage_file,$$*,finish).odb)
-	cp $$(BUILD)/$$*/$$*_$(flow_corner_$(1)).lib $$@
+	$$(call handoff_source,$$(call layout_dir,$$*)/$$*_$(flow_corner_$(1)).lib,make views DESIGN=$$*,$$(call layout_dir,$$*)/08_finish.odb)
+	cp $$(call layout_dir,$$*)/$$*_$(flow_corner_$(1)).lib $$@
 
 $$(HANDOFF)/%_$(1).spef: FORCE | handoff-begin
-	$$(call handoff_source,$$(SIGNOFF_OUT)/$$*/parasitics/$(signoff_corner_$(1)).spef,make signoff-run-$$*,$$(call stage_file,$$*,finish).def)
-	cp $$(SIGNOFF_OUT)/$$*/parasitics/$(signoff_corner_$(1)).spef $$@
+	$$(call handoff_source,$$(call signoff_dir,$$*)/parasitics/$(signoff_corner_$(1)).spef,make signoff-run-$$*,$$(call layout_dir,$$*)/08_finish.def)
+	cp $$(call signoff_dir,$$*)/parasitics/$(signoff_corner_$(1)).spef $$@
 endef
 $(foreach corner,$(CORNERS),$(eval $(call corner_views,$(corner))))
 
 define mode_constraints
 $$(HANDOFF)/%_$(1).sdc: FORCE | handoff-begin
-	$$(call handoff_source,$$(call stage_file,$$*,finish)_slow.spef,make views DESIGN=$$*,$$(call stage_file,$$*,finish).odb)
+	$$(call handoff_source,$$(call layout_dir,$$*)/08_finish_slow.spef,make views DESIGN=$$*,$$(call layout_dir,$$*)/08_finish.odb)
 	@mkdir -p $$(@D)/logs
-	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ $$(PNR_RUN) flow/lib/sdc.tcl > $$(@D)/logs/sdc_$$*_$(1).log 2>&1 \
+	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ FLOW_BUILD=$$(call layout_build,$$*) $$(PNR_RUN) flow/lib/sdc.tcl > $$(@D)/logs/sdc_$$*_$(1).log 2>&1 \
 	  || { tail -20 $$(@D)/logs/sdc_$$*_$(1).log; exit 1; }
 endef
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
@@ -321,5 +327,8 @@ FORCE:
 
 # project checks
 -include scripts/ci.mk
+
+# release 1.1, an ECO on the 1.0 top
+-include eco/eco.mk
 
 .PHONY: all clean early equiv handoff handoff-begin image signoff views FORCE $(ALL_STAGES) $(LEVELS)

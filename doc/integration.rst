@@ -168,8 +168,9 @@ Memory BIST
 
 A BIST run tests both ports of all nine macros and overwrites every table. It is started over AHB by a
 write of 1 to BIST_CTRL.START, which is taken only with CTRL.RUN clear, STATUS.IDLE set and
-STATUS.BIST_BUSY clear and gets ERROR at any other time. The run ends 30,725 core cycles later with
-STATUS.BIST_DONE set, for which STATUS is read until it shows it. BIST_RESULT then has bit i set
+STATUS.BIST_BUSY clear and gets ERROR at any other time. STATUS.BIST_DONE first reads set 30,726 core
+cycles later (30,725 in release 1.0), in the same cycle in which STATUS.BIST_BUSY first reads clear, and
+STATUS is read until it shows it. BIST_RESULT then has bit i set
 for every macro i that failed, and BIST_ADDR_i gives its first failing address. Macro i is the A mask macro
 of quad q for i = 2q, the B mask macro for i = 2q + 1, and the offset table for i = 8. The registers are
 given in the interface document (section Registers) and in the hand-off's BIST register map. After a run
@@ -196,6 +197,40 @@ The chain maps give the first and last flop of every chain and the chain order f
 and must be 0 in functional use. The constraints time shift only, so a capture cycle on ``scan_clk`` is not
 timed by the sign-off. The ``test_mode`` net runs die-wide with a buffer tree of its own, within the
 0.5 ns slew limit at every corner.
+
+Release and ID register
+-----------------------
+
+This is release 1.1 of the block, a functional ECO of the release 1.0 layout. Only the top's register
+block changed: STATUS.BIST_DONE is masked by the registered busy flag, and the read-only ID register at
+offset 0x018 reads 0x5A520101 (block code 0x5A52, major release 1, minor release 1). The quads, the pins,
+the clock trees and every 1.0 cell are unchanged, and the views of ``zrf_quad`` equal those of 1.0. The
+interface document lists the changes (section Changes from release 1.0). Software can read ID to tell the
+releases apart, since a read of 0x018 gets ERROR in release 1.0.
+
+``make`` builds the release 1.0 layout from the unchanged sources. ``make eco`` applies the patches in
+``eco/`` to a copy of the sources, synthesizes that copy as the reference of the checks, and runs the ECO
+script ``eco/eco.tcl`` on the finished 1.0 database. The 1.1 layout and its views are written to
+``build/eco/zrf_top``, and ``make handoff`` packs them in place of the 1.0 top.
+
+Release changes in metal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 16 release bits ID[15:0] is a pair of kept cells beside the register block,
+``u_regs.g_release[i].u_bit.u_tie`` (``sky130_fd_sc_hd__conb_1``) and ``u_regs.g_release[i].u_bit.u_gate``
+(``sky130_fd_sc_hd__a21o_1``, which takes the bit into the read data). The bit is the tie output that the
+gate's A2 input is wired to, HI for 1 and LO for 0, so a later release changes a bit by moving that one
+wire to the other output of the same tie cell. No cell is added, moved or resized, and the base layers
+stay as they are.
+
+1. Run ``eco/release_change.tcl`` on the released database with ``MAJOR`` and ``MINOR`` set to the new
+   release (``make release-trial TRIAL_RELEASE="1 2"`` does this on a scratch copy). The script finds the
+   pairs by name, moves A2 of every bit that changes, and routes the two nets of each moved bit again.
+2. Judge the result against the released layout with a configuration such as
+   ``signoff/zrf_top_release_trial.toml``, whose frozen check keeps ``base_layers``, placement, clock
+   tree, pins, outline and ports.
+3. Change RELEASE in the register block's sources and the expected ID in the testbench, and run the full
+   sign-off of the new release.
 
 Estimates
 ---------

@@ -279,6 +279,11 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
      - ro
      - [8:0] bit i set when macro i failed
      - 0x0
+   * - 0x018
+     - ID
+     - ro
+     - [31:16] block code 0x5A52, [15:8] major release, [7:0] minor release
+     - 0x5A520101
    * - 0x020 + 4i
      - BIST_ADDR_i (i = 0 to 8)
      - ro
@@ -290,14 +295,22 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
   reads 1 after a core reset, since nothing is then in progress.
 * STATUS.BIST_BUSY is set from the START write until the last compare of a run.
   It clears IDLE.
-* STATUS.BIST_DONE is set when a run ends and cleared when one starts.
+* STATUS.BIST_DONE reads the done flag of the BIST controller masked by the
+  registered busy flag that STATUS.BIST_BUSY shows. The done flag is set when a
+  run ends and cleared when one starts.
 * STATUS.BIST_FAIL is the OR of the BIST_RESULT bits.
 * DROP_COUNT and ABORT_COUNT are cleared only by a core reset.
 * The register block registers the idle state, BIST busy, the drop increments
   and the abort pulse once before use. STATUS.IDLE, STATUS.BIST_BUSY, the access
   checks that depend on them and both counts therefore lag by one core cycle,
-  while BIST_DONE and BIST_FAIL do not. A read in the first core cycle after a
-  run ends can return BIST_BUSY and BIST_DONE both set, with IDLE clear.
+  while BIST_FAIL does not. Because BIST_DONE is masked by the registered busy
+  flag, STATUS never reads BIST_BUSY and BIST_DONE set together. The first read
+  that finds BIST_BUSY clear after a run finds BIST_DONE set, IDLE set, and
+  BIST_FAIL and BIST_RESULT final.
+* ID reads 0x5A520101 in release 1.1: block code 0x5A52, major release 1 and
+  minor release 1. Each of the 16 release bits is a tie cell and a gate of its
+  own, so that a later release changes the value in metal alone (see the
+  integration notes, section Release changes in metal).
 
 BIST macros
 ~~~~~~~~~~~
@@ -328,8 +341,8 @@ must be loaded again before RUN is set. Software runs it as follows.
 1. Clear CTRL.RUN and read STATUS until IDLE is set.
 2. Write 1 to BIST_CTRL.START. The write gets ERROR and starts nothing unless
    RUN is clear, IDLE is set and BIST_BUSY is clear.
-3. Read STATUS until BIST_DONE is set. The run takes 30,725 core cycles from the
-   start pulse, and register reads get OKAY during it.
+3. Read STATUS until BIST_DONE is set. BIST_DONE first reads set 30,726 core
+   cycles after the start pulse, and register reads get OKAY during the run.
 4. Read BIST_RESULT. For each bit i that is set, BIST_ADDR_i gives the first
    failing address of macro i. A macro whose bit is clear reports address 0.
 5. Load all nine tables again before RUN is set.
@@ -380,6 +393,11 @@ resource, or says that their order is free.
        Register reads get OKAY and return the current values, so BIST_RESULT and
        BIST_ADDR_i show the run so far. A CTRL write that leaves RUN clear gets
        OKAY.
+   * - End of a BIST run and a CTRL or BIST_CTRL write
+     - The access checks use the same registered busy flag as STATUS.BIST_BUSY.
+       A write that the core samples in the cycle in which BIST_BUSY first reads
+       clear gets the response for BIST_BUSY clear, as a STATUS read in that
+       cycle would show.
    * - BIST results and a new start
      - Results and BIST_DONE are kept until the next START, which clears them,
        or until a core reset.
@@ -441,3 +459,20 @@ resource, or says that their order is free.
      - One is handled at a time. The next address phase waits while
        ``ahb_hreadyout`` is low, so accesses to one address take effect in
        order.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a functional ECO of the release 1.0 layout in the top's register
+block. The quads are unchanged.
+
+============================  ============================================  ============================================
+item                          release 1.0                                   release 1.1
+============================  ============================================  ============================================
+STATUS.BIST_DONE              the done flag, unmasked, so a read in the     the done flag masked by the registered busy
+                              first cycle after a run could show            flag, so BIST_BUSY and BIST_DONE are never
+                              BIST_BUSY and BIST_DONE together              read together
+first read with BIST_DONE     30,725 core cycles after the start pulse      30,726 core cycles after the start pulse
+offset 0x018                  unmapped, ERROR on read and write             ID, read-only: reads 0x5A520101, and a write
+                                                                            gets ERROR
+============================  ============================================  ============================================

@@ -37,12 +37,14 @@ unit                   level   function
                                table access on the mask macros
 ``zrf_result_merge``   top     result collection and serialization
 ``zrf_ahb``            top     AHB-Lite slave and fabric side of the bridge (fab_clk)
-``zrf_regs``           top     core side of the bridge, registers, counts, table access
+``zrf_regs``           top     core side of the bridge, registers, counts, table access,
+                               ID register
 ``zrf_bist``           top     March controller for the nine macros
 ``zrf_bist_collar``    top     one collar at each macro
 wrappers               both    ``zrf_sram_256x32``, ``zrf_sram_512x32``,
                                ``zrf_clock_gate``, ``zrf_clock_mux``, ``zrf_sync``,
-                               ``zrf_reset_sync``
+                               ``zrf_reset_sync``, ``zrf_release_bit`` (top, from
+                               release 1.1)
 =====================  ======  ============================================================
 
 Data formats
@@ -420,8 +422,12 @@ backgrounds = 30,720 cycles. Counted from the core cycle in which the start
 pulse of a START write is high (cycle 0), the controller is busy in cycles 1 to
 30,724. These are one cycle before the first operation, the 30,720 operations,
 and three cycles in which the last read passes the macro and its capture
-register to the compare. BIST_DONE and the final results are set from cycle
-30,725 on.
+register to the compare. The done flag and the final results are set from cycle
+30,725 on. The register block shows the busy flag one cycle late, so
+STATUS.BIST_BUSY and STATUS.IDLE read the run in cycles 2 to 30,725, and
+STATUS.BIST_DONE, the done flag masked by that registered busy flag, first reads
+set in cycle 30,726. Release 1.0 read the done flag unmasked, from cycle 30,725,
+which showed BIST_BUSY and BIST_DONE together in that cycle.
 
 Each collar keeps a fail flag and the first failing address. The first failing
 address is the address of the word whose read data differs from the expected
