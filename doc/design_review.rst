@@ -316,3 +316,73 @@ written beside it, and each argument has a check.
      - the bridge noise pass of the top's scan shift simulation on the routed
        netlist (359 pins driven with 0, 1 and X), seen to fail on noise at a
        scan input and on two patched netlists
+
+Review of the release 1.1 change
+--------------------------------
+
+The release 1.1 change (STATUS.BIST_DONE masked by the registered busy flag,
+and the ID register at 0x018, made as an ECO on the routed 1.0 top) was
+reviewed once, by reading, against the requirements and the release 1.0
+documents, before it was made. The change was corrected for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - high
+     - Editing the register block in place would make the flow synthesize
+       and lay out the top again from the 1.1 sources, so no 1.0 database
+       would remain to start the ECO from.
+     - The sources, benches, flow and 1.0 configuration stay at 1.0. The
+       change is a patch in ``eco/`` that make applies to a copy, and the ECO
+       is a script on the rebuilt 1.0 database, judged by a configuration of
+       its own with a frozen table.
+     - ``make base-check`` (the rebuilt base and the quad views against the
+       1.0 checksums) and the frozen check of ``zrf_top_eco``, both in
+       ``make signoff``
+   * - ECO-2
+     - high
+     - Release 1.1 reads minor release 1, so 14 of the 16 release bits are 0.
+       Synthesis removes their gates, and a later change to minor release 2
+       needs a new gate, which changes the base layers.
+     - Every release bit is a kept tie cell and gate pair behind
+       ``zrf_release_bit``, under dont_touch.
+     - the metal-only change to minor release 2 (``make release-trial``),
+       judged by a frozen check that keeps the base layers, and a read of
+       0x018 on its netlist
+   * - ECO-3
+     - medium
+     - Moving STATUS.BIST_BUSY onto the raw busy flag would let a CTRL write
+       in the cycle in which BUSY first reads clear still get ERROR, since
+       the access checks use the registered flag.
+     - BIST_BUSY stays the registered flag, and BIST_DONE is masked by it
+       with one gate and no register. Every cycle figure tied to BIST_DONE
+       moves by one cycle.
+     - bist_clean and bist_faults, which read STATUS in the exact cycles that
+       the change moves and write in the cycle in which BUSY first reads
+       clear
+   * - ECO-4
+     - medium
+     - The top bench's errors run expects ERROR at 0x018, and each level
+       already has the twelve runs that the bench allows. An extra quad
+       bench does not count at a release, so quad mutants 97 and 107 would
+       survive the release run.
+     - The bench changes go into the existing runs through the patch, and
+       the bench at the quad's ports is the quad's main bench.
+     - the bench of ``zrf_top_eco``, and the quad's mutants in its release
+       run
+   * - ECO-5
+     - low
+     - The GDS carries time stamps, so a byte comparison of the quad GDS with
+       that of 1.0 fails although the layout is unchanged.
+     - DEF, LEF and Liberty are compared by checksum, and the GDS by layout.
+     - the quad comparison in the release 1.1 record
+
+The review found the tie cells' padding against npc.2 sound in every flow
+stage.

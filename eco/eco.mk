@@ -57,7 +57,7 @@ $(ECO)/08_finish.odb: $(ECO)/stamps/eco $(ECO_BASE).odb | $(ECO)/views $(ECO_BUI
 	@mkdir -p $(@D)/logs
 	@echo "ECO of zrf_top"
 	@STAGE=finish BASE_DB=$(ECO_BASE).odb $(ECO_RUN) eco/eco.tcl > $(@D)/logs/08_eco.log 2>&1 \
-	  || { tail -40 $(@D)/logs/08_eco.log; exit 1; }
+	  || { tail -40 $(@D)/logs/08_eco.log; rm -f $@; exit 1; }
 	@grep -h "^ECO:" $(@D)/logs/08_eco.log || true
 
 $(ECO)/views.done: $(ECO)/08_finish.odb
@@ -141,3 +141,19 @@ $(TRIAL)/08_finish.gds: $(TRIAL)/08_finish.odb
 release-trial: $(TRIAL)/08_finish.gds
 
 .PHONY: release-trial
+
+# continuous integration of the ECO: its bench and mutants on the changed sources, the ECO stage on the
+# rebuilt base, its equivalence with the changed sources and the base's checksums
+CI_STEPS += bench-zrf_top_eco mutants-zrf_top_eco flow-eco equiv-eco base-check
+ci-bench-zrf_top_eco ci-mutants-zrf_top_eco: $(ECO_DESIGN)
+
+ci-flow-eco:
+	@$(MAKE) --no-print-directory eco
+
+ci-equiv-eco:
+	@$(MAKE) --no-print-directory eco-equiv
+
+ci-base-check:
+	@$(MAKE) --no-print-directory base-check
+
+.PHONY: ci-flow-eco ci-equiv-eco ci-base-check

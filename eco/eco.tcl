@@ -388,3 +388,9 @@ close $report
 puts "ECO: $added cells added, $moved 1.0 cells moved or removed, [llength $resized] resized,\
   [dict size $rerouted] nets routed again, [drc_count $eco_dir/reports/eco_drc.rpt] router violations"
 puts "ECO: [slack_summary]"
+
+# A moved 1.0 cell, a router violation or a timing miss fails the stage.
+set violations [drc_count $eco_dir/reports/eco_drc.rpt]
+if {$moved > 0 || $violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  error "ECO: $moved 1.0 cells moved or removed, $violations router violations, [slack_summary]"
+}
