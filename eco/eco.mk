@@ -10,7 +10,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO := $(ECO_BUILD)/zrf_top
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_BASE := $(call stage_file,zrf_top,finish)
 ECO_RUN = DESIGN=zrf_top FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN)
 
@@ -138,7 +138,9 @@ $(TRIAL)/08_finish.gds: $(TRIAL)/08_finish.odb
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(zrf_top_LEFS))" -rd gds="$(abspath $(CELL_GDS) $(zrf_top_GDS))" \
 	  -rd tech=$(LAYER_TECH) -rd top=zrf_top > $(TRIAL)/logs/gds.log 2>&1 || { tail -20 $(TRIAL)/logs/gds.log; exit 1; }
 
-release-trial: $(TRIAL)/08_finish.gds
+release-trial: $(TRIAL)/08_finish.gds $(ECO_DESIGN)
+	BUILD=$(BUILD) scripts/id_read $(TRIAL)/08_finish.v $(call stage_file,zrf_quad,finish).v $(ECO_SOURCES)/tb/zrf_tb.sv \
+	  $(shell printf '5a52%02x%02x' $(TRIAL_RELEASE))
 
 .PHONY: release-trial
 
