@@ -145,8 +145,11 @@ release-trial: $(TRIAL)/08_finish.gds $(ECO_DESIGN)
 .PHONY: release-trial
 
 # continuous integration of the ECO: its bench and mutants on the changed sources, the ECO stage on the
-# rebuilt base, its equivalence with the changed sources and the base's checksums
-CI_STEPS += bench-zrf_top_eco mutants-zrf_top_eco flow-eco equiv-eco base-check
+# rebuilt base, its equivalence with the changed sources, and the checksums of the rebuilt base and the
+# quad's views against those of 1.0. The 1.0 top's sources and bench are frozen,
+# so its mutants, recorded at release 1.0, would give the same result in every run; the ECO's mutants on
+# the changed sources stand for the top.
+CI_STEPS := $(filter-out mutants-zrf_top,$(CI_STEPS)) bench-zrf_top_eco mutants-zrf_top_eco flow-eco equiv-eco base-check
 ci-bench-zrf_top_eco ci-mutants-zrf_top_eco: $(ECO_DESIGN)
 
 ci-flow-eco:
