@@ -81,8 +81,8 @@ with the supply at all strap ends and nowhere else.
 The static IR drop limit of 3% a rail is shared between the levels of the block, whose drops add. The top
 takes 2.0% and a quad 1.0%. These shares use the whole 3%, so no part of it is left for the chip's grid,
 and the drop of that grid up to the strap ends must be budgeted by the chip on its own. The sign-off runs
-measured 1.29% for the top at 219 mW and 0.018% for a quad, so about 1.7% of the 3% is unused at that
-power. Those figures are estimates (section Estimates).
+measured 1.30% for the release 1.1 top at 219.6 mW and 0.019% for a quad, so about 1.7% of the 3% is
+unused at that power. Those figures are estimates (section Estimates).
 
 Clocks
 ------
@@ -237,6 +237,6 @@ Estimates
 
 The kit has only a typical Liberty view of the SRAMs, which sign-off applies at every corner with a 10%
 derate. Every timing figure of a path into or out of a macro is therefore an estimate. These are the
-paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's
-power (219 mW in the top's sign-off run, 170 mW of it in the macros) and the IR drop figures above rest on
-the same view and are estimates too.
+paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's power
+(219.6 mW in the sign-off run of the release 1.1 top, 170.6 mW of it in the SRAMs and quads) and the IR
+drop figures above rest on the same view and are estimates too.

@@ -5,21 +5,30 @@ One row a run that decided something. WNS is setup at ss 1.60 V 100 C and hold i
 ns, with TNS of setup; area is utilization of the core as the run reports it. Each row's record stands
 beside this file.
 
-==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
-run                 level     stage         WNS      TNS     hold    overflow    DRC    area    record
-==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
-6002ff6             zrf_quad  sign-off      +0.720   0       +0.113  0           0      69.7%   2026-12-25-quad-signoff.rst
-1eb3b0c             zrf_top   global route  +0.547   0       +0.102  GRT-0116    -      54.2%   2026-12-25-top-first-signoff.rst
-714414d, 12:40      zrf_top   sign-off      -0.148   -0.148  +0.070  0           0      60.7%   2026-12-25-top-first-signoff.rst
-714414d, 13:35      zrf_quad  sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-quad-signoff.rst
-13:50               zrf_top   sign-off      +0.092   0       +0.067  0           0      60.7%   2026-12-25-top-second-signoff.rst
-7db84f4, 14:38      zrf_top   sign-off      +1.016   0       +0.073  0           0      60.7%   2026-12-25-top-second-signoff.rst
-recorded, OPEN      zrf_top   sign-off      +0.832   0       +0.074  0           0      60.7%   2026-12-25-top-second-signoff.rst
-20eb715             zrf_top   slew, slack   +1.084   0       +0.096  0           -      60.7%   2026-12-25-closure.rst
-85d5442, release    zrf_quad  sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-release.rst
-85d5442, release    zrf_top   sign-off      +1.084   0       +0.096  0           0      60.7%   2026-12-25-release.rst
-==================  ========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+run                 level        stage         WNS      TNS     hold    overflow    DRC    area    record
+==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
+6002ff6             zrf_quad     sign-off      +0.720   0       +0.113  0           0      69.7%   2026-12-25-quad-signoff.rst
+1eb3b0c             zrf_top      global route  +0.547   0       +0.102  GRT-0116    -      54.2%   2026-12-25-top-first-signoff.rst
+714414d, 12:40      zrf_top      sign-off      -0.148   -0.148  +0.070  0           0      60.7%   2026-12-25-top-first-signoff.rst
+714414d, 13:35      zrf_quad     sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-quad-signoff.rst
+13:50               zrf_top      sign-off      +0.092   0       +0.067  0           0      60.7%   2026-12-25-top-second-signoff.rst
+7db84f4, 14:38      zrf_top      sign-off      +1.016   0       +0.073  0           0      60.7%   2026-12-25-top-second-signoff.rst
+recorded, OPEN      zrf_top      sign-off      +0.832   0       +0.074  0           0      60.7%   2026-12-25-top-second-signoff.rst
+20eb715             zrf_top      slew, slack   +1.084   0       +0.096  0           -      60.7%   2026-12-25-closure.rst
+85d5442, release    zrf_quad     sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-25-release.rst
+85d5442, release    zrf_top      sign-off      +1.084   0       +0.096  0           0      60.7%   2026-12-25-release.rst
+fdf79fc, ECO trial  zrf_top_eco  sign-off      +0.885   0       +0.096  0           0      60.7%   2026-12-26-release-1.1.rst
+b9c19df, release    zrf_quad     sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-26-release-1.1.rst
+b9c19df, release    zrf_top_eco  ECO           +0.812   0       +0.129  0           -      60.0%   2026-12-26-release-1.1.rst
+b9c19df, release    zrf_top_eco  sign-off      +0.857   0       +0.096  0           0      60.7%   2026-12-26-release-1.1.rst
+==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
 sign-off rows' DRC column is the kit deck's count; every routed row had no router violation. The 20eb715
 row is a run of the electrical, slack, clocks, antenna and routing checks alone, without the decks.
+
+The ECO trial row is the first sign-off run of the release 1.1 ECO, with the 1.0 bench; it failed on
+the old bench and on the names of the new cells (record of release 1.1). The ECO row gives the ECO
+stage's own timing of the 1.1 top; its area is the flow's count without fill, the 1.0 finish stage's
+60.0% with the 387 um2 of the new cells.
