@@ -79,7 +79,7 @@ eco: $(ECO)/08_finish.gds $(ECO)/views.done $(ECO)/01_synth.v
 .PHONY: eco eco-sources eco-synth
 
 # The ECO's netlist against the changed sources, with the top's settings. The
-# folder of the changed sources' synthesis gives eqcheck no hints, since the
+# folder of the changed sources' synthesis gives the check no hints, since the
 # ECO netlist is not that synthesis.
 eco-equiv: $(ECO)/08_finish.odb $(ECO_DESIGN) $(zrf_top_EQUIV_LIBS)
 	@EQUIV_CLOCKS="$(zrf_top_EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(zrf_top_EQUIV_CONSTANTS)" \

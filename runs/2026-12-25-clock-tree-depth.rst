@@ -202,7 +202,8 @@ about 1 to 2 mW).
 Commands
 --------
 
-The scripts lie in the run's own work folder, outside the repository::
+The scripts lie in the run's own work folder, outside the repository, and ``$(PNR_RUN)`` is the
+place-and-route command that tools/flow.mk gives::
 
    openroad -no_splash -no_init -threads 4 -exit tree_dump.tcl          # walk and arrivals, ss
    NO_DERATE=1 openroad ... tree_dump.tcl                                # the same without derates
@@ -210,7 +211,7 @@ The scripts lie in the run's own work folder, outside the repository::
    python3 tree_analysis.py                                              # levels, chains, paths
    openroad ... quad_latency.tcl                                         # quad pin paths, full clock
    VARIANT=release|no_insertion|no_quads DESIGN=zrf_top STAGE=cts ... \
-     laypnr -no_init -no_splash -threads 4 -exit cts_trial.tcl           # tree builder replays
+     $(PNR_RUN) cts_trial.tcl                                          # tree builder replays, 4 threads
    python3 design_tree.py design                                        # floorplan tree, unbalanced
    NAME=design CORNER=slow openroad ... design_tree.tcl
    LEVEL=tap python3 padding.py design_slow.tsv design_taps.tsv 2.58 0.824 0.25
