@@ -284,6 +284,16 @@ layout picture), each as a run of its own with its own output folder::
 Their record checks compared the figures with runs/signoff.csv (``record 15 of 15`` at the quad and
 ``19 of 19`` at the ECO), and the ECO's frozen check passed again (6 of 6). They took 372 s and 1,728 s.
 
+Continuous integration
+----------------------
+
+``.ci/run`` (``make ci``) in a fresh clone of fb9ed1c, with an empty HOME and build folder, passed 19 of
+19 steps in 1,414 s (23.6 minutes) at the pinned 6 threads. The steps that release 1.1 adds took 194 s
+(the ECO's bench and coverage), 420 s (its mutants), 86 s (the ECO stage with the synthesis of the
+changed sources and the views), 5 s (its equivalence) and 2 s (the base checksums); the quad's bench took
+39 s and its mutants 70 s on its own bench. The 1.0 top's mutants no longer run in CI, since its sources
+and bench are frozen. The commits after fb9ed1c change comments and records only.
+
 Not covered
 -----------
 

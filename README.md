@@ -92,6 +92,11 @@ in `build/eco/src`, synthesizes that copy as the reference of the checks, and ru
 was made (findings ECO-1 to ECO-5 in [doc/design_review.rst](doc/design_review.rst)). `make handoff` packs
 the 1.1 top and the unchanged quad.
 
+CI (`.ci/run`, which calls `make ci`) passed 19 of 19 steps in a fresh clone of fb9ed1c, with an empty HOME
+and build folder, in 1,414 s (23.6 minutes) at the pinned thread count; it now also runs the ECO's bench
+and mutants, the ECO stage, its equivalence and the base checksums
+([runs/2026-12-26-release-1.1.rst](runs/2026-12-26-release-1.1.rst)).
+
 Open, weak or estimated:
 
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
