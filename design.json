@@ -17,6 +17,7 @@
     "rtl/zrf_mask_seq.sv",
     "rtl/zrf_result_merge.sv",
     "rtl/zrf_ahb.sv",
+    "rtl/zrf_release_bit.sv",
     "rtl/zrf_regs.sv",
     "rtl/zrf_bist.sv",
     "rtl/zrf_bist_collar.sv",
@@ -68,16 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=review",
+      "+test=review +id=5a520102",
       "+test=windows",
       "+test=tables",
-      "+test=bist_clean",
-      "+test=bist_faults",
-      "+test=resets",
-      "+test=resets +seed=2",
+      "+test=bist_clean +id=5a520102",
+      "+test=bist_faults +id=5a520102",
+      "+test=resets +id=5a520102",
+      "+test=resets +seed=2 +id=5a520102",
       "+test=run_control",
       "+test=run_again",
-      "+test=errors"
+      "+test=errors +id=5a520102"
     ]
   },
   "spec": "doc/specification.rst",
