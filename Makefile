@@ -26,8 +26,11 @@ export FAST_LIB := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export RC_RULES_SLOW := $(RC_RULES).max.calibre
 export RC_RULES_TYPICAL := $(RC_RULES).nom.calibre
 export RC_RULES_FAST := $(RC_RULES).min.calibre
-# probe cells carry metal on every layer, and lpflow cells belong to power domains
-export DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# probe cells carry metal on every layer, and lpflow cells belong to power domains. Clock buffers, inverters
+# and delay cells serve the clock trees alone: synthesis and data repair never use them, and the tree scripts
+# lift the bar around the commands that build the trees.
+export CLOCK_CELLS := sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv* sky130_fd_sc_hd__clkdly*
+export DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* $(CLOCK_CELLS)
 export FLOW_BUILD := $(BUILD)
 export PNR_HOOKS
 

@@ -27,6 +27,7 @@ set flow(rc_rules,fast) $::env(RC_RULES_FAST)
 set flow(rc_rules,typical) $::env(RC_RULES_TYPICAL)
 set flow(extra_lefs) {}
 set flow(dont_use) $::env(DONT_USE)
+set flow(clock_cells) $::env(CLOCK_CELLS)
 set flow(free_inputs) {}
 
 # wire estimates before extraction use the platform's correlated layer values, scaled to each corner by the
@@ -81,6 +82,14 @@ proc read_libraries {{corners ""}} {
     }
   }
   set_dont_use $::flow(dont_use)
+}
+
+# the clock cells are barred everywhere but in the commands that build a tree
+proc with_clock_cells {body} {
+  unset_dont_use $::flow(clock_cells)
+  set code [catch {uplevel 1 $body} result options]
+  set_dont_use $::flow(clock_cells)
+  return -options $options $result
 }
 
 # The platform's technology LEF gives the cuts no resistance, so each stage takes them from the kit's nominal

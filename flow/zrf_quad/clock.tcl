@@ -4,9 +4,11 @@ set_wire_estimates
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
 # one tree from core_clk, with the ring and mask store gates as branch points
-clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
-  -sink_clustering_enable -sink_clustering_size $flow(clock_cluster_size) \
-  -sink_clustering_max_diameter $flow(clock_cluster_diameter) {*}[flow_hook clock_tree]
+with_clock_cells {
+  clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
+    -sink_clustering_enable -sink_clustering_size $flow(clock_cluster_size) \
+    -sink_clustering_max_diameter $flow(clock_cluster_diameter) {*}[flow_hook clock_tree]
+}
 set_propagated_clock [all_clocks]
 set clock_tree_built 1
 estimate_parasitics -placement

@@ -26,9 +26,11 @@ foreach inst [$block getInsts] {
 
 # The quads' insertion delays come from their timing views, and the tree
 # balances their clock pins against the top's registers with them.
-clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
-  -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
-  {*}[flow_hook clock_tree]
+with_clock_cells {
+  clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
+    -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+    {*}[flow_hook clock_tree]
+}
 
 # SRAM clock pins on the leaves of their capture registers
 foreach iterm $sram_clock_pins {
@@ -65,9 +67,11 @@ foreach iterm $sram_clock_pins {
   # A clock buffer beside the capture register drives the wire to the macro,
   # so that the leaf's own registers keep their sharp edge.
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$capture_x / double($dbu)}] [expr {$capture_y / double($dbu)}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  with_clock_cells {
+    insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$capture_x / double($dbu)}] [expr {$capture_y / double($dbu)}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+  }
   puts [format "CTS: %s/%s joins %s, %.0f um from its nearest capture register" \
     [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$nearest / $dbu}]]
 }
@@ -82,9 +86,11 @@ set mux_pin [[$block findInst $fabric_mux] findITerm A1]
 lassign [$mux_pin getAvgXY] found x y
 [$block findInst $fabric_mux] setDoNotTouch 0
 foreach delay_cell $flow(scan_fabric_delay) {
-  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $fabric_mux/A1] \
-    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-    -buffer_name scan_fabric_delay -net_name scan_fabric_delay]
+  set delay [with_clock_cells {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $fabric_mux/A1] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name scan_fabric_delay -net_name scan_fabric_delay
+  }]
   [$block findInst [get_full_name $delay]] setDoNotTouch 1
 }
 [$block findInst $fabric_mux] setDoNotTouch 1
