@@ -6,6 +6,19 @@ synth = "build/zrf_quad/01_synth.v"
 def = "build/zrf_quad/08_finish.def"
 gds = "build/zrf_quad/08_finish.gds"
 
+# clock insertion, and power no higher than release 1.1 on the locked workloads
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.2
+
+[[goal]]
+figure = "power_mw"
+max = 9.505
+
+[[goal]]
+figure = "clock_power_mw"
+max = 2.514
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrf_quad_func.sdc"]

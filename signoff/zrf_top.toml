@@ -7,6 +7,19 @@ synth = "build/zrf_top/01_synth.v"
 def = "build/zrf_top/08_finish.def"
 gds = "build/zrf_top/08_finish.gds"
 
+# clock insertion, and power no higher than release 1.1 on the locked workloads
+[[goal]]
+figure = "clock_latency_ns"
+max = 5.5
+
+[[goal]]
+figure = "power_mw"
+max = 219.55
+
+[[goal]]
+figure = "clock_power_mw"
+max = 16.14
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrf_top_func.sdc"]
