@@ -180,14 +180,13 @@ $(LEVELS): %:
 all: $(LEVELS)
 
 # Sign-off rebuilds every level to GDS, quad first, runs the sign-off command on one level at a time
-# and then the project's own checks. Every step runs even after a failure, and the summary gives each
+# and then the project's own checks on the top. Every step runs even after a failure, and the summary gives each
 # result. A level passes only with the verdict PASS, since OPEN leaves items pending. SIGNOFF_ARGS can
 # add options to the command, such as --only for a partial run, whose verdict then fails the step.
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
-SIGNOFF_RUNS ?= $(LEVELS)
-SIGNOFF_STEPS = $(addprefix build-,$(LEVELS) $(SIGNOFF_BUILDS)) $(addprefix equiv-,$(LEVELS) $(SIGNOFF_BUILDS)) \
-  $(SIGNOFF_BASE_CHECKS) $(addprefix run-,$(SIGNOFF_RUNS)) $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
+SIGNOFF_STEPS = $(addprefix build-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix run-,$(LEVELS)) \
+  $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps
@@ -226,7 +225,7 @@ signoff-scan-shift-zrf_quad:
 	  -chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
 
 signoff-scan-shift-zrf_top:
-	scripts/scan_shift.tcl -top zrf_top -netlist $(TOP_BUILD)/08_finish.v \
+	scripts/scan_shift.tcl -top zrf_top -netlist $(call stage_file,zrf_top,finish).v \
 	  -chains $(BUILD)/zrf_top/scan_chains.tsv -quad_netlist $(call stage_file,zrf_quad,finish).v \
 	  -quad_chains $(BUILD)/zrf_quad/scan_chains.tsv -sim "$(SIM_RUN)"
 
@@ -245,10 +244,9 @@ signoff_corner_tt := tt_025C_1v80
 signoff_corner_ff := ff_n40C_1v95
 MODES := $(sort $(foreach level,$(LEVELS),$($(level)_MODES)))
 
-# the folders of a level's final layout and of its sign-off run; the top's are those of TOP_BUILD and TOP_SIGNOFF
-layout_dir = $(if $(filter zrf_top,$(1)),$(TOP_BUILD),$(BUILD)/$(1))
-layout_build = $(patsubst %/,%,$(dir $(call layout_dir,$(1))))
-signoff_dir = $(SIGNOFF_OUT)/$(if $(filter zrf_top,$(1)),$(TOP_SIGNOFF),$(1))
+# the folders of a level's final layout and of its sign-off run
+layout_dir = $(BUILD)/$(1)
+signoff_dir = $(SIGNOFF_OUT)/$(1)
 
 # source file, the command that makes it, and the files it was made from
 define handoff_source
@@ -291,7 +289,7 @@ define mode_constraints
 $$(HANDOFF)/%_$(1).sdc: FORCE | handoff-begin
 	$$(call handoff_source,$$(call layout_dir,$$*)/08_finish_slow.spef,make views DESIGN=$$*,$$(call layout_dir,$$*)/08_finish.odb)
 	@mkdir -p $$(@D)/logs
-	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ FLOW_BUILD=$$(call layout_build,$$*) $$(PNR_RUN) flow/lib/sdc.tcl > $$(@D)/logs/sdc_$$*_$(1).log 2>&1 \
+	@DESIGN=$$* STAGE=sdc MODE=$(1) SDC_OUT=$$@ $$(PNR_RUN) flow/lib/sdc.tcl > $$(@D)/logs/sdc_$$*_$(1).log 2>&1 \
 	  || { tail -20 $$(@D)/logs/sdc_$$*_$(1).log; exit 1; }
 endef
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
@@ -328,10 +326,35 @@ clean:
 
 FORCE:
 
+# A change of the release in metal alone, on a scratch copy of the finished top, judged against that top
+# with every base layer kept. The copy is rebuilt at each call and is no release, since its ID differs
+# from that of the sources.
+TRIAL_BUILD := $(BUILD)/release_trial
+TRIAL := $(TRIAL_BUILD)/zrf_top
+TRIAL_RELEASE ?= 1 3
+TRIAL_ID = $(shell printf '5a52%02x%02x' $(TRIAL_RELEASE))
+TOP_FINISH := $(call stage_file,zrf_top,finish)
+
+$(TRIAL)/08_finish.odb: $(TOP_FINISH).odb flow/zrf_top/release_change.tcl FORCE
+	@mkdir -p $(@D)/logs
+	ln -sfn ../../zrf_top/views $(@D)/views
+	ln -sfn ../zrf_quad $(TRIAL_BUILD)/zrf_quad
+	@STAGE=finish BASE_DB=$(TOP_FINISH).odb MAJOR=$(word 1,$(TRIAL_RELEASE)) MINOR=$(word 2,$(TRIAL_RELEASE)) \
+	  DESIGN=zrf_top FLOW_BUILD=$(TRIAL_BUILD) $(PNR_RUN) flow/zrf_top/release_change.tcl > $(@D)/logs/release.log 2>&1 \
+	  || { tail -40 $(@D)/logs/release.log; rm -f $@; exit 1; }
+	@grep -h "^RELEASE:" $(@D)/logs/release.log
+
+$(TRIAL)/08_finish.gds: $(TRIAL)/08_finish.odb $(zrf_top_LEFS) $(zrf_top_GDS)
+	klayout -zz -r flow/lib/gds_merge.py -rd layout_def=$(TRIAL)/08_finish.def -rd out=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(zrf_top_LEFS))" -rd gds="$(abspath $(CELL_GDS) $(zrf_top_GDS))" \
+	  -rd tech=$(LAYER_TECH) -rd top=zrf_top > $(TRIAL)/logs/gds.log 2>&1 || { tail -20 $(TRIAL)/logs/gds.log; exit 1; }
+
+release-trial: $(TRIAL)/08_finish.gds
+	signoff run signoff/zrf_top_release_trial.toml --only lock,frozen -D build=$(BUILD) -j $(THREADS) \
+	  --out $(TRIAL_BUILD)/signoff
+	BUILD=$(BUILD) scripts/id_read $(TRIAL)/08_finish.v $(call stage_file,zrf_quad,finish).v $(TRIAL_ID)
+
 # project checks
 -include scripts/ci.mk
 
-# release 1.1, an ECO on the 1.0 top
--include eco/eco.mk
-
-.PHONY: all clean early equiv handoff handoff-begin image signoff views FORCE $(ALL_STAGES) $(LEVELS)
+.PHONY: all clean early equiv handoff handoff-begin image release-trial signoff views FORCE $(ALL_STAGES) $(LEVELS)

@@ -53,32 +53,27 @@ ci-early-%:
 ci-floorplan-%:
 	@BUILD=$(BUILD) scripts/floorplan_check $* || scripts/pending_lists floorplan_check
 
-# The project's own checks of the final layouts, for make signoff. They judge the top in TOP_BUILD,
-# whose sign-off run is TOP_SIGNOFF and whose sources TOP_DESIGN gives.
-TOP_BUILD ?= $(BUILD)/zrf_top
-TOP_SIGNOFF ?= zrf_top
-TOP_DESIGN ?= design.json
-
+# the project's own checks of the final layouts, for make signoff
 own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
 
 reset-xcheck:
-	BUILD=$(BUILD) DESIGN_FILE=$(TOP_DESIGN) scripts/reset_xcheck
-	BUILD=$(BUILD) scripts/reset_xcheck --netlist $(TOP_BUILD)/08_finish.v $(call stage_file,zrf_quad,finish).v
+	BUILD=$(BUILD) scripts/reset_xcheck
+	BUILD=$(BUILD) scripts/reset_xcheck --netlist $(call stage_file,zrf_top,finish).v $(call stage_file,zrf_quad,finish).v
 
 collar-check:
-	scripts/collar_check $(TOP_BUILD)/08_finish.v $(BUILD)/zrf_quad/zrf_quad.lef
+	scripts/collar_check $(call stage_file,zrf_top,finish).v $(BUILD)/zrf_quad/zrf_quad.lef
 
 flat-timing:
-	BUILD=$(BUILD) TOP_LAYOUT=$(TOP_SIGNOFF) scripts/flat_timing
+	BUILD=$(BUILD) scripts/flat_timing
 
 clock-report:
-	BUILD=$(BUILD) TOP_LAYOUT=$(TOP_SIGNOFF) scripts/clock_report
+	BUILD=$(BUILD) scripts/clock_report
 
 exceptions-check:
-	BUILD=$(BUILD) DESIGN_FILE=$(TOP_DESIGN) scripts/exceptions_check
+	BUILD=$(BUILD) scripts/exceptions_check
 
 floorplan-checks:
 	BUILD=$(BUILD) scripts/floorplan_check zrf_quad
-	BUILD=$(BUILD) scripts/floorplan_check zrf_top $(TOP_BUILD)/08_finish.def
+	BUILD=$(BUILD) scripts/floorplan_check zrf_top $(call stage_file,zrf_top,finish).def
 
 .PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check

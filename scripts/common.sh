@@ -46,10 +46,8 @@ flat_environment() {
     slow) extraction=ss_100C_1v60 ;;
     fast) extraction=ff_n40C_1v95 ;;
   esac
-  # TOP_LAYOUT names the top's sign-off run, zrf_top_eco for release 1.1
-  local top=${TOP_LAYOUT:-zrf_top}
-  export TOP_NETLIST=$signoff/$top/layout/final.v QUAD_NETLIST=$signoff/zrf_quad/layout/final.v
-  export TOP_SPEF=$signoff/$top/parasitics/$extraction.spef QUAD_SPEF=$signoff/zrf_quad/parasitics/$extraction.spef
+  export TOP_NETLIST=$signoff/zrf_top/layout/final.v QUAD_NETLIST=$signoff/zrf_quad/layout/final.v
+  export TOP_SPEF=$signoff/zrf_top/parasitics/$extraction.spef QUAD_SPEF=$signoff/zrf_quad/parasitics/$extraction.spef
   MACRO_LEFS=
   LIBERTY=$cell_lib
   for sram in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8; do
