@@ -4,7 +4,7 @@ Androsace-ZRF interface
 ``zrf_top`` takes the hit stream and the track stream on its west edge and sends
 the result stream from its east edge, all on ``core_clk``. Its tables, control
 and status are reached through an AHB-Lite slave on ``fab_clk`` at the north
-edge, and the test ports are on the south edge. The function behind the ports,
+edge. ``core_clk`` and the test ports are on the south edge. The function behind the ports,
 the pipeline and the reset behaviour are given in the specification
 (Androsace-ZRF specification).
 
@@ -17,7 +17,7 @@ input delay for an input and output delay for an output, at ss, 1.60 V, 100 C.
 ======================  ===  =====  ==============  =====  ==================================
 port                    dir  width  clock           edge   budget
 ======================  ===  =====  ==============  =====  ==================================
-``core_clk``            in   1                      west   9.433 ns period
+``core_clk``            in   1                      south  9.433 ns period
 ``core_rst_n``          in   1      asynchronous    west   none
 ``hit_sof``             in   1      core_clk        west   input 4.2 ns
 ``hit_data``            in   58     core_clk        west   input 4.2 ns
@@ -143,20 +143,170 @@ answered with ``ahb_hreadyout`` low until it ends. It ends either with OKAY
 ``ahb_hreadyout`` high). The first cycle of the data phase is always a wait
 state. An ERROR response changes nothing.
 
-The number of wait states depends on the phase of the two clocks and is not
-fixed. A directed simulation at the clock periods of the specification gave the
-data phase lengths below, counted in fab_clk cycles up to and including the
-last cycle of the response. They are not limits, and a checker must not depend
-on them.
+Latency
+~~~~~~~
 
-================================  ==============
-transfer                          fab_clk cycles
-================================  ==============
-register access, OKAY             6 to 8
-table access, OKAY                8 to 10
-ERROR decided by the core         7 to 8
-ERROR while the core is in reset  3
-================================  ==============
+A taken transfer passes through the register stages below. Fabric edge 0 is
+the rising ``fab_clk`` edge that takes the address phase, and the launch is the
+fabric edge that sets the request flop. Register names are those within
+``zrf_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 12 22
+
+   * - stage
+     - registers
+     - clock
+     - edge
+   * - address phase
+     - ``u_ahb.phase_addr_q``, bridge state DATA
+     - fab_clk
+     - fabric edge 0
+   * - write data
+     - ``u_ahb.phase_wdata_q``, bridge state PENDING
+     - fab_clk
+     - fabric edge 1
+   * - request flop (launch)
+     - ``u_ahb.bridge_req``, with ``bridge_addr``, ``bridge_write``,
+       ``bridge_size`` and ``bridge_wdata``, bridge state WAIT_ACK
+     - fab_clk
+     - fabric edge 2
+   * - request synchronizer
+     - ``u_regs.u_request_sync``, stages ``stage1_q`` and ``stage2_q``
+     - core_clk
+     - first and second core edges after the launch
+   * - core access and acknowledge
+     - the addressed register, ``u_regs.bridge_rdata``, ``bridge_error`` and
+       ``bridge_ack``
+     - core_clk
+     - third core edge after the launch
+   * - acknowledge synchronizer
+     - ``u_ahb.u_ack_sync``, stages ``stage1_q`` and ``stage2_q``
+     - fab_clk
+     - first and second fabric edges after the acknowledge
+   * - response
+     - ``u_ahb.read_data_q`` and ``error_q``, bridge state RESPOND
+     - fab_clk
+     - third fabric edge after the acknowledge
+
+A table access is started on the third core edge after the launch and takes
+four more core cycles, so its acknowledge and read data follow on the seventh.
+From the response edge on, ``ahb_hreadyout`` is high and ``ahb_hrdata`` carries
+the read data, and the data phase ends at the next fabric edge. An ERROR
+decided by the core starts its first cycle at the response edge and ends one
+fabric cycle later.
+
+The launch comes 40 ns after fabric edge 0, which is 50 ns after the falling
+edge on which a master presents the address phase. Because the clocks are
+asynchronous, the first core edge after the launch follows it by up to one core
+cycle, and the first fabric edge after the acknowledge follows that by up to
+one fabric cycle. The table gives the bounds that follow at the nominal periods
+(``fab_clk`` 20 ns, ``core_clk`` 9.433 ns) for a transfer that starts with the
+bridge idle. A lower bound is approached but not reached, and an upper bound is
+reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 17 17
+
+   * - interval
+     - fab_clk cycles
+     - core_clk cycles
+     - bound (ns)
+     - simulated (ns)
+   * - fabric edge 0 to launch
+     - 2
+     - 4.24
+     - 40
+     - 40
+   * - launch to core access
+     - 0.94 to 1.41
+     - 2 to 3
+     - 18.87 to 28.30
+     - 18.87 to 28.30
+   * - fabric edge 0 to core access
+     - 2.94 to 3.41
+     - 6.24 to 7.24
+     - 58.87 to 68.30
+     - 58.87 to 68.30
+   * - core access to response
+     - 2 to 3
+     - 4.24 to 6.36
+     - 40 to 60
+     - 40.00 to 60.00
+   * - fabric edge 0 to response
+     - 5 or 6
+     - 10.60 or 12.72
+     - 100 or 120
+     - 100 or 120
+   * - table access, launch to acknowledge
+     - 2.83 to 3.30
+     - 6 to 7
+     - 56.60 to 66.03
+     - 56.60 to 66.03
+   * - table access, fabric edge 0 to response
+     - 7 or 8
+     - 14.84 or 16.96
+     - 140 or 160
+     - 140 or 160
+
+The core access is thus the seventh or eighth core edge after fabric edge 0,
+and the acknowledge of a table access the eleventh or twelfth.
+
+The last column is the range seen in RTL simulation at the nominal periods by a
+monitor bound to the bridge, over the twelve runs of the top's testbench and
+three runs of a testbench that issues pairs of back-to-back transfers
+(``tests/bridge_latency/run``, on the release 1.2 sources). It covers 7,663
+transfers that reached the core with the bridge idle, 6,263 of them table
+accesses, and 1,223 transfers taken on the edge that ended an OKAY transfer.
+Every core access came on the third core edge after its launch, and every table
+acknowledge four core edges after its access. The simulator places some fabric
+edges 1 ps away from the period, so the figures are given to 0.01 ns.
+
+A register read returns the values that the registers hold in the core cycle
+that ends at the access edge, and a write takes effect at that edge. Two
+transfers that start with the bridge idle therefore act as many core cycles
+apart as there are core edges between their launches. For example, the start
+pulse of a BIST run is high in the cycle that follows the access edge of the
+START write, which is cycle 0 of the run. A STATUS read launched k core edges
+after that write reads cycle k − 1, so BIST_BUSY reads set up to k = 30,726
+(cycle 30,725), and BIST_DONE first reads set at k = 30,727 (cycle 30,726). A
+CTRL or BIST_CTRL write launched at k = 30,727 is decided with BIST_BUSY clear.
+The bist_clean and bist_faults runs of the top's testbench make these accesses,
+and in the simulation above the monitor counted k = 30,726 for the STATUS read
+that returned BIST_BUSY, and k = 30,727 for the read that returned BIST_DONE
+and for the CTRL and BIST_CTRL writes, which got OKAY.
+
+The first synchronizer stage decides which core edge takes the launch. A launch
+within that flop's setup and hold window around a core edge can be taken by
+that edge or the next, so the exact cycle counts hold for launches clear of the
+window, and the bounds hold for all. In RTL simulation a core edge at the same
+instant as the launch does not take it. This happened twice in the simulation
+above, and both accesses came 28.30 ns after their launch.
+
+The bridge is idle when the acknowledge synchronizer reads low. The request
+falls at the response edge, and the core drops the acknowledge on the third core
+edge after that. A transfer whose address phase is taken on the edge that ends
+an OKAY transfer can find the acknowledge synchronizer still reading high, and
+its request flop then waits in state PENDING and launches on fabric edge 3. Any
+later transfer, and any transfer after an ERROR, finds the bridge idle, except
+the first after a fabric reset (section Where requests meet). The data phase
+lengths below are counted in fab_clk cycles from fabric edge 0 up to and
+including the last cycle of the response. Every value in the table was seen in
+the simulation above. For an ERROR while the core is in reset right after an
+OKAY transfer, the core reset was asserted in the last cycle of the OKAY
+transfer.
+
+================================  ============  ================================
+transfer                          bridge idle   taken on the edge that ends an
+                                                OKAY transfer
+================================  ============  ================================
+register access, OKAY             6 or 7        7 or 8
+table access, OKAY                8 or 9        9 or 10
+ERROR decided by the core         7 or 8        8 or 9
+ERROR while the core is in reset  3             3
+================================  ============  ================================
 
 Address map
 ~~~~~~~~~~~
@@ -283,7 +433,7 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
      - ID
      - ro
      - [31:16] block code 0x5A52, [15:8] major release, [7:0] minor release
-     - 0x5A520101
+     - 0x5A520102
    * - 0x020 + 4i
      - BIST_ADDR_i (i = 0 to 8)
      - ro
@@ -307,8 +457,8 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
   flag, STATUS never reads BIST_BUSY and BIST_DONE set together. The first read
   that finds BIST_BUSY clear after a run finds BIST_DONE set, IDLE set, and
   BIST_FAIL and BIST_RESULT final.
-* ID reads 0x5A520101 in release 1.1: block code 0x5A52, major release 1 and
-  minor release 1. Each of the 16 release bits is a tie cell and a gate of its
+* ID reads 0x5A520102 in release 1.2: block code 0x5A52, major release 1 and
+  minor release 2. Each of the 16 release bits is a tie cell and a gate of its
   own, so that a later release changes the value in metal alone (see the
   integration notes, section Release changes in metal).
 
@@ -343,6 +493,7 @@ must be loaded again before RUN is set. Software runs it as follows.
    RUN is clear, IDLE is set and BIST_BUSY is clear.
 3. Read STATUS until BIST_DONE is set. BIST_DONE first reads set 30,726 core
    cycles after the start pulse, and register reads get OKAY during the run.
+   The cycle that a read samples is given in section Latency.
 4. Read BIST_RESULT. For each bit i that is set, BIST_ADDR_i gives the first
    failing address of macro i. A macro whose bit is clear reports address 0.
 5. Load all nine tables again before RUN is set.
@@ -460,7 +611,7 @@ resource, or says that their order is free.
        ``ahb_hreadyout`` is low, so accesses to one address take effect in
        order.
 
-Changes from release 1.0
+Changes between releases
 ------------------------
 
 Release 1.1 is a functional ECO of the release 1.0 layout in the top's register
@@ -476,3 +627,8 @@ first read with BIST_DONE     30,725 core cycles after the start pulse      30,7
 offset 0x018                  unmapped, ERROR on read and write             ID, read-only: reads 0x5A520101, and a write
                                                                             gets ERROR
 ============================  ============================================  ============================================
+
+Release 1.2 has the function of release 1.1, with both levels laid out again.
+ID reads 0x5A520102. ``core_clk`` moves from the west edge to the south edge,
+and ``scan_clk`` moves along the south edge, so that both stand between the B
+mask macros of quads 1 and 2. The other ports keep their edges.
