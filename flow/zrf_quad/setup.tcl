@@ -30,10 +30,38 @@ set flow(signal_estimate_layers) {met2 met3}
 set flow(clock_estimate_layers) {met3 met4}
 
 # clock tree
-set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
-set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set flow(clock_cluster_size) 20
-set flow(clock_cluster_diameter) 60
+set flow(clock_groups) {
+  ring {^(u_ring_gate|next_)}
+  engine_0 {^g_engine\[0\]\.u_engine\.}
+  engine_1 {^g_engine\[1\]\.u_engine\.}
+  masks_0 {^g_engine\[0\]\.u_mask_store\.}
+  masks_1 {^g_engine\[1\]\.u_mask_store\.}
+}
+set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
+set flow(clock_tap_buffer) sky130_fd_sc_hd__clkbuf_16
+set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+set flow(clock_small_leaf_buffer) sky130_fd_sc_hd__clkbuf_4
+set flow(clock_small_leaf_load) 250
+set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
+set flow(clock_leaf_sinks) 24
+set flow(clock_leaf_load) 540
+set flow(clock_sink_load) 20
+set flow(clock_gate_leaves) 6
+set flow(clock_gate_span) 200
+set flow(clock_tap_loads) 32
+set flow(clock_tap_span) 700
+set flow(clock_trunks) 0
+set flow(clock_tap_sizes) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set flow(clock_gate_sizes) {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set flow(clock_delay_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+set flow(clock_leaf_sizes) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set flow(clock_balance_offset) 0.0
+set flow(clock_gated_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set flow(clock_free_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set flow(clock_pad_step) 0.08
+set flow(clock_pad_gain) 0.02
+set flow(clock_pad_limit) 60
+set flow(clock_gate_slew) 0.3
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.1
 
