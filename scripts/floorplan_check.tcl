@@ -242,6 +242,7 @@ proc side_of {bterm} {
 proc wanted_side {level name} {
   if {$level eq "zrf_top"} {
     switch -glob $name {
+      core_clk { return south }
       hit_* - trk_* - core_* { return west }
       res_* { return east }
       ahb_* - fab_* { return north }
@@ -399,6 +400,102 @@ if {$level eq "zrf_top"} {
 
   set channel_width [setting channel_width]
   result channel_plan [expr {$channel_width ne "" && $channel_width <= 40.0}] "the flow's channel width is $channel_width um"
+
+  proc first_register {net depth} {
+    set nets [list $net]
+    for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return ""
+  }
+
+  # Release bits: a kept tie cell and gate for each bit of the ID, the gate
+  # taking its bit from its own tie cell, both beside the block of read data
+  # registers that the gates feed.
+  set wanted_bits [setting release_bits]
+  set reach [setting release_reach]
+  set release_faults {}
+  set ties {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_regs\.g_release\[([0-9]+)\]\.u_bit\.(u_tie|u_gate)$} $name -> bit part]} {
+      set master [[$inst getMaster] getName]
+      if {$part eq "u_tie" && $master eq "sky130_fd_sc_hd__conb_1"} {
+        dict set ties $bit $inst
+      } elseif {$part eq "u_gate" && $master eq "sky130_fd_sc_hd__a21o_1"} {
+        dict set gates $bit $inst
+      } else {
+        lappend release_faults "$name is a $master"
+      }
+    }
+  }
+  set registers {}
+  dict for {bit gate} $gates {
+    set tie [expr {[dict exists $ties $bit] ? [dict get $ties $bit] : ""}]
+    set bit_net [[$gate findITerm A2] getNet]
+    if {$tie eq "" || $bit_net eq "NULL" || ([[$tie findITerm HI] getNet] ne $bit_net && [[$tie findITerm LO] getNet] ne $bit_net)} {
+      lappend release_faults "release bit $bit does not take its value from its own tie cell"
+    }
+    set register [first_register [[$gate findITerm X] getNet] 6]
+    if {$register eq ""} {
+      lappend release_faults "release bit $bit feeds no register within six gates"
+    } else {
+      lappend registers $register
+    }
+  }
+  if {$wanted_bits eq "" || $reach eq ""} {
+    lappend release_faults "the flow sets no release bit count or reach"
+  } elseif {[dict size $ties] != $wanted_bits || [dict size $gates] != $wanted_bits} {
+    lappend release_faults "[dict size $ties] tie cells and [dict size $gates] gates, wanted $wanted_bits of each"
+  }
+  if {[llength $registers] == 0} {
+    lappend release_faults "the release gates feed no register"
+  } else {
+    set boxes [lmap register $registers { $register getBBox }]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set farthest 0.0
+    foreach inst [concat [dict values $ties] [dict values $gates]] {
+      set box [$inst getBBox]
+      if {[$inst getPlacementStatus] eq "NONE"} {
+        lappend release_faults "[$inst getName] is not placed"
+        continue
+      }
+      set dx [expr {max(0, $x0 - [$box xMax], [$box xMin] - $x1)}]
+      set dy [expr {max(0, $y0 - [$box yMax], [$box yMin] - $y1)}]
+      set distance [microns [expr {hypot($dx, $dy)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$reach ne "" && $distance > $reach} {
+        lappend release_faults "[$inst getName] stands [format %.1f $distance] um from the read data registers"
+      }
+    }
+  }
+  result release_bits [expr {[llength $release_faults] == 0}] \
+    "[dict size $ties] tie cells and [dict size $gates] gates, [llength $registers] read data registers,\
+      farthest [expr {[info exists farthest] ? [format %.1f $farthest] : "none"}] um (limit $reach um) [join [lrange $release_faults 0 4] {; }]"
 } else {
   result macros [expr {[dict size $blocks] == 0}] "[dict size $blocks] blocks in the quad"
 }

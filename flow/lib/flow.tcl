@@ -65,6 +65,43 @@ proc flow_hook {name} {
   return {}
 }
 
+# nets that the routers keep to a range of layers, where the tool can be told so
+proc keep_layers {nets layers} {
+  if {[info commands hook_net_layers] eq ""} {
+    puts "FLOW: nothing keeps [llength $nets] nets to $layers"
+    return
+  }
+  hook_net_layers $nets $layers
+}
+
+# Nets that the routers keep within factor times the half perimeter of their pins, where the tool can be
+# told so. Their wires go, so that the next routing takes them anew.
+proc keep_short {nets factor} {
+  if {[info commands hook_net_length] eq ""} {
+    puts "FLOW: nothing keeps [llength $nets] nets short"
+    return
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    hook_net_length [sta::db_net_to_sta $net] [expr {max(20.0, $factor * $span)}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc read_libraries {{corners ""}} {
   if {$corners eq ""} {
     set corners $::flow(corners)

@@ -2,12 +2,38 @@ open_stage cts
 read_constraints
 set_wire_estimates
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+source flow/zrf_top/static.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
 
 proc is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}
 }
+
+proc find_instance {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "clock: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] [microns $y]
+}
+
+place_release_bits
 
 # The tree builder would put the SRAMs on a macro tree of their own, far
 # ahead of the registers beside them. Their clock pins leave the net for the
@@ -24,11 +50,271 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The quads' insertion delays come from their timing views, and the tree
-# balances their clock pins against the top's registers with them.
+# floorplan landmarks
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set quads [lmap q {0 1 2 3} { find_instance u_quad$q }]
+set quad_bottom [microns [[[lindex $quads 0] getBBox] yMin]]
+set quad_top [microns [[[lindex $quads 0] getBBox] yMax]]
+set quad_middle [expr {($quad_bottom + $quad_top) / 2}]
+set quad_pins [lmap quad $quads { $quad findITerm core_clk }]
+set quad_pin_x [lmap pin $quad_pins { lindex [pin_location $pin] 0 }]
+set a_row_bottom [microns [[[find_instance "u_mask_q0_a.u_macro"] getBBox] yMin]]
+
+# The trunk runs on met5 between two straps of the grid: in the spine along
+# the highest pair below the quads, in the north strip in the widest space
+# between straps.
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met5" && [$box getDX] > [$box getDY]} {
+        lappend straps [list [microns [$box yMin]] [microns [$box yMax]]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 -unique $straps]
+proc trunk_track {straps low high} {
+  set best {}
+  set widest 0
+  foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+    set from [lindex $lower 1]
+    set to [lindex $upper 0]
+    if {$from < $low || $to > $high} {
+      continue
+    }
+    if {$to - $from > $widest || ($to - $from == $widest && $from > [lindex $best 0])} {
+      set widest [expr {$to - $from}]
+      set best [list $from $to]
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no met5 strap pair between y $low and $high"
+  }
+  expr {([lindex $best 0] + [lindex $best 1]) / 2}
+}
+set spine_y [trunk_track $straps [expr {$quad_bottom - $flow(strap_pitch)}] $quad_bottom]
+set north_y [trunk_track $straps $quad_top $a_row_bottom]
+
+# root beside the core mux, and the climb up the middle gap
+set mux [find_instance "u_core_clock_mux*"]
+set mux_output [$mux findITerm X]
+set core_net [$mux_output getNet]
+lassign [pin_location $mux_output] climb_x root_y
+
+# A clock cell is created where the tree wants it, on the nearest row. The
+# final legalization moves it by a few sites at most.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [$row getOrient]]
+}
+set clock_cells {}
+proc clock_cell {name master x y} {
+  set best {}
+  foreach row $::rows {
+    lassign $row x0 y0 x1 y1 orient
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 - 5 ? $x - $x1 + 5 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    set distance [expr {$dx + $dy}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  lassign [lindex $best 1] x0 y0 x1 y1 orient
+  set x [expr {min(max($x, $x0), $x1 - 5)}]
+  set x [expr {$x0 + round(($x - $x0) / 0.46) * 0.46}]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y0 * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::clock_cells $inst
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a cell of the tree, fed from one net and driving a new one of its own name
+proc tree_stage {name master x y input} {
+  set inst [clock_cell $name $master $x $y]
+  [$inst findITerm A] connect $input
+  set output [clock_net ${name}_out]
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# sinks of the core tree
+set sinks {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS: [llength $sinks] sinks on [$core_net getName]"
+
 with_clock_cells {
-  clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_buffers) \
+  set climb [tree_stage clock_root $flow(clock_trunk_buffer) $climb_x $root_y $core_net]
+
+  # Trunk buffers stand at the top of the climb, halfway between each pair
+  # of quad pins, and a trunk span apart beyond, as far as the last branch
+  # needs. The taps of each pair are then equally far from their trunk
+  # buffer.
+  set span $flow(clock_trunk_span)
+  set column_width [expr {($core_right - $core_left) / $flow(clock_columns)}]
+  set west_end [expr {$core_left + $column_width / 2}]
+  set east_end [expr {$core_right - $column_width / 2}]
+  set west_quads {}
+  set east_quads {}
+  foreach x $quad_pin_x {
+    lappend [expr {$x < $climb_x ? "west_quads" : "east_quads"}] $x
+  }
+  set trunks {}
+  set pair_x {}
+  foreach {side row y sign end pair} [list \
+      west spine $spine_y -1 $west_end $west_quads \
+      east spine $spine_y 1 $east_end $east_quads \
+      west north $north_y -1 $west_end {} \
+      east north $north_y 1 $east_end {}] {
+    set positions [list $climb_x]
+    if {[llength $pair] == 2} {
+      set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+      set steps [expr {int(ceil(abs($middle - $climb_x) / $span))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        lappend positions [expr {$climb_x + ($middle - $climb_x) * $step / $steps}]
+      }
+      dict set pair_x $side $middle
+    }
+    while {$sign * ($end - [lindex $positions end]) > $span} {
+      lappend positions [expr {[lindex $positions end] + $sign * $span}]
+    }
+    dict set trunks $row,$side $positions
+  }
+
+  # The north trunk takes its clock through the channel above the climb.
+  set channel_x $climb_x
+  foreach west [lrange $quads 0 end-1] east [lrange $quads 1 end] {
+    set x0 [microns [[$west getBBox] xMax]]
+    set x1 [microns [[$east getBBox] xMin]]
+    if {abs(($x0 + $x1) / 2 - $climb_x) < abs($channel_x - $climb_x) || $channel_x == $climb_x} {
+      set channel_x [expr {($x0 + $x1) / 2}]
+    }
+  }
+  set north_feed [tree_stage clock_trunk_north $flow(clock_trunk_buffer) $climb_x $spine_y $climb]
+  set index 0
+  set trunk_nets {}
+  foreach key [dict keys $trunks] {
+    lassign [split $key ,] row side
+    set positions [dict get $trunks $key]
+    set feed [expr {$row eq "spine" ? $climb : $north_feed}]
+    set y [expr {$row eq "spine" ? $spine_y : $north_y}]
+    set nets {}
+    foreach x $positions {
+      set x [expr {$row eq "north" && $x == $climb_x ? $channel_x : $x}]
+      set feed [tree_stage clock_trunk_${row}_${side}_[llength $nets] $flow(clock_trunk_buffer) $x $y $feed]
+      lappend nets [list $x $feed]
+    }
+    dict set trunk_nets $key $nets
+  }
+
+  # Taps beside the quad pins. Each pair takes them from a trunk buffer of
+  # its own beside the one at its midpoint, so that the net to the two taps
+  # carries nothing else.
+  set pair_feeds {}
+  foreach side {west east} {
+    set x [dict get $pair_x $side]
+    set nets [dict get $trunk_nets spine,$side]
+    set at [lsearch -real -exact -index 0 $nets $x]
+    set feed [lindex $nets [expr {$at - 1}] 1]
+    dict set pair_feeds $side [tree_stage clock_trunk_spine_${side}_pair $flow(clock_trunk_buffer) $x $spine_y $feed]
+  }
+  set taps {}
+  foreach quad $quads pin $quad_pins x $quad_pin_x {
+    set side [expr {$x < $climb_x ? "west" : "east"}]
+    set feed [dict get $pair_feeds $side]
+    set tap [tree_stage clock_tap_[string range [$quad getName] 2 end] $flow(clock_trunk_buffer) $x \
+      [expr {$quad_bottom - $flow(macro_halo) - 3}] $feed]
+    $pin connect $tap
+    lappend taps $tap
+  }
+}
+
+# The climb runs up the gap on met4, and the trunk along the strips on met5
+# between the straps.
+set trunk_names [list [$climb getName] [$north_feed getName] {*}[lmap net [dict values $pair_feeds] { $net getName }]]
+dict for {key nets} $trunk_nets {
+  foreach entry $nets {
+    lappend trunk_names [[lindex $entry 1] getName]
+  }
+}
+keep_layers $trunk_names $flow(clock_trunk_layers)
+
+# Register groups by column and by strip. Each hangs from the trunk net
+# whose stretch holds its column, through a branch buffer on the trunk and
+# the delay cells that balance it. The clock gates of a group take a branch
+# of their own, since the tree builder balances no tree behind a gate
+# against the registers of the net that it builds.
+set groups {}
+foreach iterm $sinks {
+  if {[lsearch -exact $quad_pins $iterm] >= 0} {
+    continue
+  }
+  lassign [pin_location $iterm] x y
+  set column [expr {min($flow(clock_columns) - 1, max(0, int(($x - $core_left) / $column_width)))}]
+  set row [expr {$y > $quad_middle ? "north" : "spine"}]
+  set kind [expr {[string match $flow(clock_gate_cells) [[[$iterm getInst] getMaster] getName]] ? "gated" : "plain"}]
+  dict lappend groups $row,$column,$kind $iterm
+}
+
+proc trunk_feed {nets x} {
+  set feed [lindex $nets 0 1]
+  foreach entry $nets {
+    lassign $entry position net
+    if {abs($x - [lindex $nets 0 0]) >= abs($position - [lindex $nets 0 0])} {
+      set feed $net
+    }
+  }
+  return $feed
+}
+
+set branches {}
+set gated_nets {}
+with_clock_cells {
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    lassign [split $key ,] row column kind
+    set x [expr {$core_left + ($column + 0.5) * $column_width}]
+    set side [expr {$x < $climb_x ? "west" : "east"}]
+    set y [expr {$row eq "spine" ? $spine_y : $north_y}]
+    set feed [trunk_feed [dict get $trunk_nets $row,$side] $x]
+    set name clock_branch_${row}_$column[expr {$kind eq "gated" ? "_gated" : ""}]
+    set net [tree_stage $name $flow(clock_branch_buffer) $x $y $feed]
+    foreach iterm [dict get $groups $key] {
+      $iterm connect $net
+      set inst [$iterm getInst]
+      if {[string match $flow(clock_gate_cells) [[$inst getMaster] getName]]} {
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+    dict set branches $key [list [$block findInst $name] $net]
+  }
+}
+
+# leaves under every branch and clock gate, and the fabric tree below its mux
+set fabric_mux [find_instance "u_fab_clock_mux*"]
+set fabric_net [[$fabric_mux findITerm X] getNet]
+with_clock_cells {
+  clock_tree_synthesis -root_buf $flow(clock_leaf_root) -buf_list $flow(clock_buffers) \
     -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+    -max_slew $flow(clock_leaf_slew) -clk_nets [lmap net [concat [lmap {key entry} $branches { lindex $entry 1 }] $gated_nets $fabric_net] { $net getName }] \
     {*}[flow_hook clock_tree]
 }
 
@@ -66,44 +352,343 @@ foreach iterm $sram_clock_pins {
 
   # A clock buffer beside the capture register drives the wire to the macro,
   # so that the leaf's own registers keep their sharp edge.
-  set dbu [$block getDbUnitsPerMicron]
   with_clock_cells {
     insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {$capture_x / double($dbu)}] [expr {$capture_y / double($dbu)}]] \
+      -location [list [microns $capture_x] [microns $capture_y]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
   }
   puts [format "CTS: %s/%s joins %s, %.0f um from its nearest capture register" \
-    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$nearest / $dbu}]]
+    [$inst getName] [[$iterm getMTerm] getName] [$leaf getName] [microns $nearest]]
 }
 
-# In shift mode scan_clk reaches the fabric tree, which is short, and the core
-# tree, which is long, and the port registers of both are timed against one
-# mean arrival. A chain of delay cells in front of the fabric mux's test input
-# brings the fabric tree to the core tree's insertion delay. It acts in shift
-# mode alone, since test_mode selects that input.
-set fabric_mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "u_fab_clock_mux*"] 0]
-set mux_pin [[$block findInst $fabric_mux] findITerm A1]
-lassign [$mux_pin getAvgXY] found x y
-[$block findInst $fabric_mux] setDoNotTouch 0
-foreach delay_cell $flow(scan_fabric_delay) {
-  set delay [with_clock_cells {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $fabric_mux/A1] \
-      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name scan_fabric_delay -net_name scan_fabric_delay
-  }]
-  [$block findInst [get_full_name $delay]] setDoNotTouch 1
+# The quads' insertion delay is read from their slow timing view, as the
+# middle of its earliest and latest clock tree paths at the pin's slew.
+proc liberty_values {text} {
+  lmap value [split [string map {\" "" " " "" \\ "" \n ""} $text] ,] { expr {double($value)} }
 }
-[$block findInst $fabric_mux] setDoNotTouch 1
-puts "CTS: [join $flow(scan_fabric_delay) {, }] in front of $fabric_mux/A1"
+proc quad_insertion {slew} {
+  set file [lsearch -inline -glob $::flow(liberty,slow) *zrf_quad_slow.lib]
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set start [string first "pin(\"core_clk\")" $text]
+  if {$start < 0} {
+    set start [string first "pin (\"core_clk\")" $text]
+  }
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\(([^)]*)\)} $text -> template values]} {
+      error "clock: $file gives no $kind at core_clk"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> index]} {
+      error "clock: $file gives no template $template"
+    }
+    set index [liberty_values $index]
+    set values [liberty_values $values]
+    set delay [lindex $values end]
+    for {set i 0} {$i < [llength $index] - 1} {incr i} {
+      set low [lindex $index $i]
+      set high [lindex $index [expr {$i + 1}]]
+      if {$slew <= $high} {
+        set fraction [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set delay [expr {[lindex $values $i] + $fraction * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
+        break
+      }
+    }
+    set total [expr {$total + $delay}]
+  }
+  expr {$total / 2}
+}
 
-# Port budgets count from the tree's mean arrival, so the constraints are
-# read again with the tree built.
+proc pin_property {iterm property} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property
+}
+proc arrival {iterm} {
+  pin_property $iterm arrival_max_rise
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Each branch gets delay cells up to the mean quad pin arrival plus the
+# quads' insertion delay. A second pass corrects the count by the delay that
+# the cells showed in place.
+proc branch_arrivals {} {
+  set result {}
+  dict for {key entry} $::branches {
+    lassign $entry head net
+    set times {}
+    foreach iterm $::sinks_by_branch($key) {
+      lappend times [arrival $iterm]
+    }
+    dict set result $key [mean $times]
+  }
+  return $result
+}
+
+# Delay cells stand in front of a branch buffer, so that each drives one
+# input alone. The newest cell is the first after the trunk.
+proc branch_entry {key} {
+  if {[dict exists $::delays $key] && [llength [dict get $::delays $key]] > 0} {
+    return [lindex [dict get $::delays $key] end]
+  }
+  lindex [dict get $::branches $key] 0
+}
+
+proc add_delay {key} {
+  set entry [branch_entry $key]
+  set input [$entry findITerm A]
+  set feed [$input getNet]
+  set name clock_delay_[incr ::delay_serial]
+  set inner [clock_net ${name}_out]
+  $input disconnect
+  $input connect $inner
+  lassign [$entry getLocation] x y
+  set inst [clock_cell $name $::flow(clock_delay_cell) [microns $x] [microns $y]]
+  [$inst findITerm A] connect $feed
+  [$inst findITerm X] connect $inner
+  dict lappend ::delays $key $inst
+  incr ::delay_count
+}
+
+proc remove_delay {key} {
+  set entry [branch_entry $key]
+  set feed [[$entry findITerm A] getNet]
+  set inner [[$entry findITerm X] getNet]
+  set next ""
+  foreach iterm [$inner getITerms] {
+    if {[$iterm isInputSignal]} {
+      set next $iterm
+    }
+  }
+  set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $entry]
+  odb::dbInst_destroy $entry
+  odb::dbNet_destroy $inner
+  $next connect $feed
+  dict set ::delays $key [lrange [dict get $::delays $key] 0 end-1]
+  incr ::delay_count -1
+}
+
+# registers below a net, through clock buffers, delay cells and clock gates
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clk(buf|dlybuf|inv)} $master] || [string match $::flow(clock_gate_cells) $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } elseif {[is_register $inst]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+dict for {key entry} $branches {
+  set sinks_by_branch($key) [tree_sinks [lindex $entry 1]]
+}
+set delay_count 0
+set delay_serial 0
+set delays {}
+
 set ::clock_tree_built 1
 read_constraints
 set_wire_estimates
 estimate_parasitics -placement
+
+set pin_times [lmap pin $quad_pins { arrival $pin }]
+set pin_slews [lmap pin $quad_pins { pin_property $pin slew_max }]
+set insertion [quad_insertion [mean $pin_slews]]
+set target [expr {[mean $pin_times] + $insertion}]
+puts [format "CTS: quad pins at %s ns, insertion %.3f ns, register target %.3f ns" \
+  [join [lmap t $pin_times { format %.3f $t }] { }] $insertion $target]
+
+# Each pass adds or takes out the cells that a branch lacks or has too many
+# of, by the delay that the cells showed in place so far.
+set step $flow(clock_delay_estimate)
+for {set pass 1} {$pass <= $flow(clock_delay_passes)} {incr pass} {
+  set before [branch_arrivals]
+  set changes {}
+  dict for {key time} $before {
+    set count [expr {int(round(($target - $time) / $step))}]
+    set count [expr {max($count, -([dict exists $delays $key] ? [llength [dict get $delays $key]] : 0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      with_clock_cells {
+        add_delay $key
+      }
+    }
+    for {set i 0} {$i < -$count} {incr i} {
+      remove_delay $key
+    }
+    if {$count != 0} {
+      dict set changes $key $count
+    }
+  }
+  if {[dict size $changes] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [branch_arrivals]
+  set gained 0.0
+  set cells 0
+  dict for {key count} $changes {
+    set gained [expr {$gained + [dict get $after $key] - [dict get $before $key]}]
+    incr cells $count
+  }
+  if {$cells != 0 && $gained / $cells > 0.05} {
+    set step [expr {$gained / $cells}]
+  }
+}
+estimate_parasitics -placement
+puts [format "CTS: %d delay cells of %s, %.3f ns each in place" $delay_count $flow(clock_delay_cell) $step]
+dict for {key time} [branch_arrivals] {
+  puts [format "CTS: branch %s at %.3f ns, %d sinks, %d delay cells" $key $time [llength $sinks_by_branch($key)] \
+    [expr {[dict exists $delays $key] ? [llength [dict get $delays $key]] : 0}]]
+}
+
+# The tree builder balances no gate's tree against another's, so a clock
+# gate whose registers stay early takes delay cells behind it, where they
+# switch only while it is open. Each is sized to bring the gate's registers
+# nearest the target, and kept while it brings them nearer.
+set gate_pads 0
+foreach gated $gated_nets {
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate $iterm
+    }
+  }
+  set registers [tree_sinks $gated]
+  if {$gate eq "" || [llength $registers] == 0} {
+    continue
+  }
+  while {$gate_pads < $flow(clock_gate_pad_limit)} {
+    set before [expr {abs($target - [mean [lmap iterm $registers { arrival $iterm }]])}]
+    if {$target - [mean [lmap iterm $registers { arrival $iterm }]] < $flow(clock_gate_pad_step)} {
+      break
+    }
+    set name clock_delay_gate_$gate_pads
+    set inner [clock_net ${name}_in]
+    $gate disconnect
+    $gate connect $inner
+    lassign [pin_location $gate] x y
+    set pad [with_clock_cells {
+      clock_cell $name [lindex $flow(clock_gate_pad_sizes) 0] $x $y
+    }]
+    [$pad findITerm A] connect $inner
+    [$pad findITerm X] connect $gated
+    estimate_parasitics -placement
+    set best ""
+    foreach master $flow(clock_gate_pad_sizes) {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      set error [expr {abs($target - [mean [lmap iterm $registers { arrival $iterm }]])}]
+      if {[pin_property [$pad findITerm X] slew_max] > $flow(clock_gate_pad_slew)} {
+        set error [expr {$error + 1000.0}]
+      }
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    if {$best_error > $before - 0.02} {
+      [$pad findITerm A] disconnect
+      [$pad findITerm X] disconnect
+      set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $pad]
+      odb::dbInst_destroy $pad
+      $gate disconnect
+      $gate connect $gated
+      odb::dbNet_destroy $inner
+      estimate_parasitics -placement
+      break
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    set gated $inner
+    incr gate_pads
+  }
+}
+puts "CTS: $gate_pads delay cells behind early clock gates"
+
+# Repair leaves the designed cells as they are.
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+
+# In shift mode scan_clk reaches the fabric tree, which is short, and the core
+# tree, which is long, and the port registers of both are timed against one
+# mean arrival. Delay cells in front of the fabric mux's test input bring the
+# fabric registers to the mean arrival of core_clk, from which the port
+# budgets count. They act in shift mode alone, since test_mode selects that
+# input. The arrival at that input is read from a clock on scan_clk that
+# stands for the shift mode's.
+set fabric_name [$fabric_mux getName]
+set fabric_sinks [tree_sinks $fabric_net]
+proc fabric_shift_arrival {} {
+  create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  set test_input [pin_property [$::fabric_mux findITerm A1] arrival_max_rise]
+  delete_clock [get_clocks scan_probe]
+  set tree [expr {[mean [lmap iterm $::fabric_sinks { arrival $iterm }]] - [arrival [$::fabric_mux findITerm A0]]}]
+  expr {$test_input + $tree}
+}
+lassign [[$fabric_mux findITerm A1] getAvgXY] found x y
+$fabric_mux setDoNotTouch 0
+set fabric_delays {}
+set fabric_target [mean_clock_arrival core_clk slow]
+for {set count 0} {$count < $flow(scan_fabric_delay_limit)} {incr count} {
+  set before [expr {abs($fabric_target - [fabric_shift_arrival])}]
+  if {$fabric_target - [fabric_shift_arrival] < $flow(scan_fabric_delay_step)} {
+    break
+  }
+  set delay [with_clock_cells {
+    insert_buffer -buffer_cell [lindex $flow(scan_fabric_delay_cells) 0] -load_pins [get_pins $fabric_name/A1] \
+      -location [list [microns $x] [microns $y]] -buffer_name scan_fabric_delay -net_name scan_fabric_delay
+  }]
+  set inst [$block findInst [get_full_name $delay]]
+  estimate_parasitics -placement
+  set best ""
+  foreach master $flow(scan_fabric_delay_cells) {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {abs($fabric_target - [fabric_shift_arrival])}]
+    if {$best eq "" || $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  if {$best_error > $before - 0.02} {
+    set feed [[$inst findITerm A] getNet]
+    set inner [[$inst findITerm X] getNet]
+    [$fabric_mux findITerm A1] disconnect
+    [$fabric_mux findITerm A1] connect $feed
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $inner
+    estimate_parasitics -placement
+    break
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  $inst setDoNotTouch 1
+  lappend clock_cells $inst
+  lappend fabric_delays $best
+}
+$fabric_mux setDoNotTouch 1
+puts [format "CTS: fabric registers in shift mode at %.3f ns against %.3f ns, through %d delay cells: %s" \
+  [fabric_shift_arrival] $fabric_target [llength $fabric_delays] [join $fabric_delays {, }]]
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again with the tree built.
+read_constraints
+set_wire_estimates
+estimate_parasitics -placement
 report_clock_skew
-source flow/zrf_top/static.tcl
+puts "CTS: [llength $clock_cells] designed clock cells, $delay_count of them delay cells"
 split_tie_nets
 repair_static_inputs
 repair_timing -setup -setup_margin $flow(setup_margin)

@@ -199,7 +199,7 @@ proc port_bits {pattern} {
 set next [expr {max($offset_bottom, $spine_bottom) + $flow(pin_edge_clearance)}]
 set next [place_pin_row [concat [port_bits trk_valid] [port_bits trk_data*]] west $next]
 set next [place_pin_row [concat [port_bits hit_sof] [port_bits hit_data*]] west [expr {$next + 4 * $flow(pin_spacing)}]]
-place_pin_row [list core_rst_n core_clk] west [expr {$next + 4 * $flow(pin_spacing)}]
+place_pin_row [list core_rst_n] west [expr {$next + 4 * $flow(pin_spacing)}]
 
 # results leave the merge at the east end of the spine
 place_pin_row [concat [port_bits res_valid] [port_bits res_data*]] east [expr {$spine_bottom + $flow(pin_edge_clearance)}]
@@ -216,7 +216,9 @@ set middle [expr {([microns [$west xMax]] + [microns [$east xMin]]) / 2}]
 place_pin_row $ahb_pins north [expr {$middle - $flow(pin_spacing) * ([llength $ahb_pins] - 1) / 2}]
 
 # Test controls and the top's own chains go west of the first B macro, and
-# each quad's chains into the gap east of its own B macro.
+# each quad's chains into the gap east of its own B macro. The core and scan
+# clocks join quad 1's chains in the middle gap, under the spine, where the
+# core tree starts.
 proc gap_pins {pins left right} {
   set width [expr {$::flow(pin_spacing) * ([llength $pins] - 1)}]
   place_pin_row $pins south [expr {($left + $right - $width) / 2}]
@@ -230,7 +232,7 @@ for {set q 0} {$q < 4} {incr q} {
 }
 lappend gap_right $core_right
 
-set pins [list test_mode scan_en scan_clk]
+set pins [list test_mode scan_en]
 set chains [llength [port_bits scan_in*]]
 set quad_chains [llength [lsearch -all -glob [lmap term [$quad_master getMTerms] { $term getName }] scan_in*]]
 for {set chain [expr {4 * $quad_chains}]} {$chain < $chains} {incr chain} {
@@ -238,7 +240,7 @@ for {set chain [expr {4 * $quad_chains}]} {$chain < $chains} {incr chain} {
 }
 gap_pins $pins [lindex $gap_left 0] [lindex $gap_right 0]
 for {set q 0} {$q < 4} {incr q} {
-  set pins {}
+  set pins [expr {$q == $flow(clock_pin_gap) ? {core_clk scan_clk} : {}}]
   for {set chain [expr {$q * $quad_chains}]} {$chain < ($q + 1) * $quad_chains} {incr chain} {
     lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
@@ -250,11 +252,10 @@ for {set q 0} {$q < 4} {incr q} {
 foreach {mux pin} {u_core_clock_mux core_clk u_fab_clock_mux fab_clk} {
   set cell [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "$mux*"] 0]
   set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
-  if {$pin eq "core_clk"} {
-    set x [expr {$core_left + $flow(pin_edge_clearance)}]
-    set y [microns [$pin_box yMin]]
+  set x [microns [$pin_box xMin]]
+  if {[$pin_box yMin] == 0} {
+    set y [expr {$core_bottom + $flow(pin_edge_clearance)}]
   } else {
-    set x [microns [$pin_box xMin]]
     set y [expr {$core_top - $flow(pin_edge_clearance)}]
   }
   foreach row [$block getRows] {
@@ -265,6 +266,22 @@ foreach {mux pin} {u_core_clock_mux core_clk u_fab_clock_mux fab_clk} {
       [$block findInst $cell] setDoNotTouch 1
       break
     }
+  }
+}
+
+# release bits, kept for a change of the ID in metal
+foreach {part master} {u_tie sky130_fd_sc_hd__conb_1 u_gate sky130_fd_sc_hd__a21o_1} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_regs.g_release*.u_bit.$part" [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+      lappend kept $inst
+    }
+  }
+  if {[llength $kept] != $flow(release_bits)} {
+    error "floorplan: [llength $kept] release cells $part of $master, wanted $flow(release_bits)"
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
   }
 }
 

@@ -46,7 +46,7 @@ set flow(north_strip) 114.0
 set flow(north_edge_strip_min) 40.0
 set flow(macro_halo) 5.0
 set flow(collar_reach) 40.0
-set flow(capture_reach) 25.0
+set flow(capture_reach) 30.0
 set flow(capture_group) 2
 set flow(capture_pad) 10.0
 set flow(block_grid) {x 0.92 y 0.68}
@@ -61,6 +61,9 @@ set flow(horizontal_pin_size) {1.0 0.3}
 set flow(vertical_pin_size) {0.28 1.0}
 set flow(pin_spacing) 2.04
 set flow(pin_edge_clearance) 10.0
+set flow(clock_pin_gap) 1
+set flow(release_bits) 16
+set flow(release_reach) 20.0
 
 # power grid
 set flow(power_net) VDD
@@ -82,15 +85,37 @@ set flow(signal_estimate_layers) {met2 met3}
 set flow(clock_estimate_layers) {met3 met4}
 
 # clock tree
-set flow(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
-set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set flow(clock_trunk_buffer) sky130_fd_sc_hd__clkbuf_16
+set flow(clock_trunk_span) 450.0
+set flow(clock_trunk_layers) met4-met5
+set flow(clock_branch_buffer) sky130_fd_sc_hd__clkbuf_8
+set flow(clock_leaf_root) sky130_fd_sc_hd__clkbuf_8
+set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set flow(clock_columns) 8
+set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
+set flow(clock_leaf_slew) 0.2
+set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
+set flow(clock_delay_estimate) 0.2
+set flow(clock_delay_passes) 4
+set flow(clock_gate_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set flow(clock_gate_pad_step) 0.08
+set flow(clock_gate_pad_slew) 0.3
+set flow(clock_gate_pad_limit) 200
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.05
-set flow(eco_rounds) 3
+set flow(eco_rounds) 4
+set flow(eco_route_stretch) 1.5
+set flow(slew_limit) 0.5
+set flow(eco_slew_limit) 0.42
 set flow(clock_cluster_size) 20
 set flow(clock_cluster_diameter) 60
 set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_4
-set flow(scan_fabric_delay) {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set flow(scan_fabric_delay_cells) {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+}
+set flow(scan_fabric_delay_step) 0.05
+set flow(scan_fabric_delay_limit) 12
 
 # routing
 set flow(signal_layers) met1-met5

@@ -14,16 +14,38 @@ proc repair_static_inputs {} {
   }
 }
 
-# pins over the slew limit, on the static nets too
+# Data nets with pins over the slew limit, on the static nets too. They are
+# counted against the limit less a margin, since sign-off's extraction gave up
+# to 16% more slew on long nets than the flow's. Clock nets are the tree's.
 proc static_slew_violations {} {
+  llength [slew_violator_nets]
+}
+
+proc slew_violator_nets {} {
   foreach {port value} $::flow(static_inputs) {
     unset_case_analysis [get_ports $port]
   }
-  set count [sta::max_slew_violation_count]
+  set_max_transition $::flow(eco_slew_limit) [current_design]
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition $::flow(slew_limit) [current_design]
   foreach {port value} $::flow(static_inputs) {
     set_case_analysis $value [get_ports $port]
   }
-  return $count
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "CLOCK"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  lsort -unique $nets
 }
 
 # The flow's constraints are those of the functional mode. Other modes join as
@@ -96,4 +118,59 @@ proc split_tie_nets {} {
   foreach cell $held {
     $cell setDoNotTouch 1
   }
+}
+
+# the register nearest a net in its fanout, through a few gates at most
+proc first_register {net {depth 6}} {
+  set nets [list $net]
+  for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          return $inst
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Each release bit's tie cell and gate stand beside the read data register
+# that the gate feeds, so that a change of the ID in metal stays local. They
+# are found by name, and both are kept cells.
+proc place_release_bits {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match "u_regs.g_release*.u_bit.u_gate" [$gate getName]]} {
+      continue
+    }
+    set tie [$block findInst [string map {.u_gate .u_tie} [$gate getName]]]
+    set register [first_register [[$gate findITerm X] getNet]]
+    if {$tie eq "NULL" || $register eq ""} {
+      error "place_release_bits: [$gate getName] has no tie cell or no register"
+    }
+    lassign [$register getLocation] x y
+    foreach cell [list $gate $tie] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+    }
+    incr count
+  }
+  if {$count != $::flow(release_bits)} {
+    error "place_release_bits: $count release bits, wanted $::flow(release_bits)"
+  }
+  puts "place_release_bits: $count tie cells and gates beside their read data registers"
 }
