@@ -65,6 +65,8 @@ control=""
 if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
   control="control_rule: off"
 fi
+# Registers are compared one to one. The quad's clock tree copies clock gates, each copy over its own
+# registers, so a register may take its clock from a copy of the gate that the reference gives it.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -72,7 +74,7 @@ input_paths:
 verilog_design1_top: '$design'
 verilog_design2_top: '$design'
 liberty_files: [${liberty%, }]
-mode: replace
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: [${clocks%, }]
@@ -80,6 +82,7 @@ constants: {$EQUIV_CONSTANTS}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 3600
+cloned_gates: allow
 threads: ${THREADS:-4}
 $hints
 $control
