@@ -45,6 +45,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
   if {[[$driver getMTerm] getName] eq $wanted} {
     continue
   }
+  # both cells are kept cells, held for the edit alone
+  $gate setDoNotTouch 0
+  $tie setDoNotTouch 0
   set output [$tie findITerm $wanted]
   set net [$output getNet]
   if {$net eq "NULL"} {
@@ -63,6 +66,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
     [lindex [$old getITerms] 0] disconnect
     odb::dbNet_destroy $old
   }
+  $gate setDoNotTouch 1
+  $tie setDoNotTouch 1
   lappend changed $bit
 }
 puts "RELEASE: bits [join $changed ,] moved to the other tie output for release $::env(MAJOR).$::env(MINOR)"
