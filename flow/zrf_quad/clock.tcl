@@ -188,13 +188,18 @@ with_clock_cells {
     }
   }
 
-  # the root at the clock pin
+  # Root buffers at the clock pin, each over the taps of its own part of the core, so that no root net
+  # spans the whole quad.
   set pin_box [$clock_port getBBox]
-  set root [drive_pins $flow(clock_tap_buffer) clock_root A X $clock_net \
-    [lmap iterm [$clock_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
-  place_at $root [list [expr {[$pin_box xCenter] / double($unit)}] [expr {[$pin_box yCenter] / double($unit)}]]
+  set taps [lmap iterm [$clock_net getITerms] { if {[$iterm isOutputSignal]} continue; pin_point $iterm }]
+  set index 0
+  foreach part [clusters $taps [expr {([llength $taps] + $flow(clock_roots) - 1) / $flow(clock_roots)}]] {
+    set root [drive_pins $flow(clock_tap_buffer) clock_root_$index A X $clock_net [lmap point $part { lindex $point 2 }]]
+    place_at $root [list [expr {[$pin_box xCenter] / double($unit)}] [expr {[$pin_box yCenter] / double($unit)}]]
+    incr index
+  }
   $clock_net setSigType CLOCK
-  puts "clock tree: root, [dict size $tap_loads] groups, $delay_count delay cells, $leaf_count leaves"
+  puts "clock tree: $index roots, [dict size $tap_loads] groups, $delay_count delay cells, $leaf_count leaves"
 }
 
 set_propagated_clock [all_clocks]

@@ -46,11 +46,12 @@ set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
 set flow(clock_leaf_sinks) 22
 set flow(clock_leaf_load) 540
 set flow(clock_sink_load) 20
-set flow(clock_gate_leaves) 6
+set flow(clock_gate_leaves) 12
 set flow(clock_gate_span) 350
-set flow(clock_tap_loads) 48
-set flow(clock_tap_span) 900
+set flow(clock_tap_loads) 10
+set flow(clock_tap_span) 450
 set flow(clock_trunks) 0
+set flow(clock_roots) 2
 set flow(clock_tap_sizes) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set flow(clock_gate_sizes) {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set flow(clock_delay_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
