@@ -445,7 +445,7 @@ Clocks and resets
 ===========  =========  ===============  =================================================
 clock        pin edge   period           drives
 ===========  =========  ===============  =================================================
-core_clk     west       9.433 ns         the core logic, the macros' ``clk0`` and ``clk1``,
+core_clk     south      9.433 ns         the core logic, the macros' ``clk0`` and ``clk1``,
                                          the quads' ``core_clk``
 fab_clk      north      20 ns,           the AHB slave and the fabric side of the bridge
                         asynchronous
@@ -618,7 +618,8 @@ spine strip         spine blocks of ``zrf_frame``, track slots, ``zrf_mask_seq``
 B row               ``u_mask_q{q}_b`` mirrored so that port 0 faces north, each below its
                     quad
 south edge strip    port 1 read data capture of the B macros, test pins, scan ports
-                    between the B macros
+                    between the B macros, ``core_clk`` and ``scan_clk`` with
+                    ``u_core_clock_mux`` between ``u_mask_q1_b`` and ``u_mask_q2_b``
 ==================  ========================================================================
 
 In R0 a macro has port 0 data and byte mask on its south edge, port 0 address
@@ -661,10 +662,10 @@ Pins are placed by side. The quad numbers are for ``ENGINES = 2``.
 =====  =====  ==================================================  =====
 level  side   ports                                               pins
 =====  =====  ==================================================  =====
-top    west   ``hit_*``, ``trk_*``, ``core_clk``, ``core_rst_n``  84
+top    west   ``hit_*``, ``trk_*``, ``core_rst_n``                83
 top    east   ``res_*``                                           23
 top    north  ``ahb_*``, ``fab_clk``, ``fab_rst_n``               92
-top    south  ``scan_*``, ``test_mode``                           85
+top    south  ``scan_*``, ``test_mode``, ``core_clk``             86
 quad   south  ``ring_*``, ``trk_*``, ``mask_valid``,              642
               ``mask_engine``, ``mask_beat``,
               ``mask_data[127:64]``, ``core_clk``, ``rst_n``,
@@ -719,6 +720,115 @@ taken from the quad's timing view, and the top's tree balances it against the
 top's registers, because the ring bus and the result bus are one-cycle paths
 across the boundary. In ``shift`` both trees carry ``scan_clk`` through the same
 muxes.
+
+Both trees are drawn by the layout scripts from the floorplan. The scripts
+find registers, gates, macros and pins by query, place every level above the
+leaves, and name each cell that they add: ``clock_root``, ``clock_trunk_*``,
+``clock_tap_*``, ``clock_branch_*`` and ``clock_leaf_*`` for the levels, and
+``clock_delay_*`` and ``scan_fabric_delay*`` for the delay cells that balance
+them. clkbuf_16 stands on the root, the trunk and the taps alone. Clock
+buffers, clock inverters and clock delay cells serve the trees alone, and
+synthesis and data repair never use them.
+
+Quad tree
+~~~~~~~~~
+
+Of the quad's 3,834 flops, 3,160 sit behind its 19 clock gates, so the gated
+path sets the mean insertion delay. Its stage budget at ss is given below.
+
+=====================  ==========  =============
+stage                  cell        delay at ss
+=====================  ==========  =============
+port driver            buf_4       0.20 ns
+root at ``core_clk``   clkbuf_16   0.38 ns
+tap                    clkbuf_16   0.44 ns
+clock gate             sdlclkp_4   0.61 ns
+leaf                   clkbuf_8    0.45 ns
+wire                               0.07 ns
+total                              2.15 ns
+=====================  ==========  =============
+
+The sign-off clock latency of the quad must not exceed 2.2 ns, which leaves
+0.05 ns over the budget. The registers fall into five groups by name: the ring
+slots, the two engines and the two mask stores. Each part of a group takes a
+clkbuf_16 tap over at most ten loads within 450 um of half perimeter, since the
+clock pins of the gates are held to the same 150 ps slew at typical as the
+registers', and taps over 570 to 760 um gave them up to 258 ps. Two root
+buffers stand at the ``core_clk`` pin, each over the taps of its own half of
+the core, because one root over all the taps (724 um) made the tree 0.28 ns
+slower.
+
+A gate stands at the centre of its leaves. It is copied so that each copy
+drives at most twelve leaves within 350 um, because one gate over a whole
+mask store is too slow for the budget. The copies share the gate's enable and test
+enable, and the equivalence check of the quad proves them. The 674 registers
+without a gate hang from delay cells that stand in for the gate, so that they
+arrive with the gated registers.
+
+A leaf drives at most 24 registers. Its load is bounded by its half perimeter
+plus 20 um for each register, at most 540 um. A leaf of 23 registers over
+115 um and one of 11 registers over 352 um both reached the 150 ps slew at
+typical in a trial layout, so one register weighs as 20 um of wire, and 540 um
+keeps about 6% below that slew. A leaf whose load is at most 250 um is a
+clkbuf_4, and every other leaf a clkbuf_8.
+
+The gates (sdlclkp_1, _2 or _4) and the delay cells (clkbuf_1, _2 or _4) are
+sized to bring the mean arrival of their registers nearest the quad's mean. A
+branch that stays early by more than 80 ps takes further delay cells, each
+sized to bring it nearest the mean. A gated branch takes them behind its gate,
+where they switch only while the gate is open, and a branch without a gate in
+front of its delay cell.
+
+Top tree
+~~~~~~~~
+
+From a pin on the west edge, the far quad's clock pin was reached no earlier
+than about 3.4 ns at ss, so the top's registers could not arrive before about
+5.6 ns once balanced against a quad of 2.2 ns. ``core_clk`` and ``scan_clk``
+therefore stand on the south edge in the gap between ``u_mask_q1_b`` and
+``u_mask_q2_b``, with ``u_core_clock_mux`` beside them. The requirements fix
+no edge for the clocks, and the test ports stay south. From the gap, each quad
+pin is about 1,700 um of trunk away, against 2,700 to 3,200 um of tree from
+the west pin in release 1.1.
+
+The root buffer stands beside the mux. The climb runs up the gap on met4 to
+the spine, between the top's met4 straps, since the macros block met1 to met4.
+Buffers at the top of the climb drive the trunk both ways along the spine on
+met5, between the straps at y 610.88 and 660.88 um, and the north trunk, which
+crosses the quad row in the channel between ``u_quad1`` and ``u_quad2`` and
+runs on met5 in the north strip. The trunk nets are kept to met4 and met5.
+
+Trunk buffers stand at most 450 um apart. A clkbuf_16 that drove 650 um of the
+spine trunk with its loads reached the 0.5 ns slew limit at ss, and 450 um
+keeps below it. A trunk buffer stands at the midpoint of each pair of quad
+pins, and a second one beside it drives the two taps of that pair alone, so
+that the four taps are equally far from their drivers and each quad pin is
+reached through the same number of stages. The taps are clkbuf_16 below the
+quad pins.
+
+The registers of each strip (north and spine) are taken in sixteen columns,
+those behind a clock gate apart from the others. Each column hangs from the
+trunk net whose stretch holds it, through a clkbuf_8 branch buffer. Below each
+branch and each clock gate, leaves are drawn as in the quad (at most 22 sinks,
+with the same bound on their load), and where a branch or gate has more than
+six leaves, further clkbuf_8 branch buffers each drive at most six within
+300 um. The tree builder draws only the fabric tree, below its mux. The clock
+pins of each SRAM join the leaf net of their own capture registers through a
+clkbuf_8 beside those registers, which drives the wire to the macro.
+
+The registers are balanced against a quad pin plus the quad's insertion delay,
+which is the middle of the earliest and latest clock tree paths of the quad's
+slow view at the pin's slew. Delay cells (clkbuf_2) in front of each branch
+buffer bring the mean of its registers to that target, and a clock gate whose
+registers stay early by more than 80 ps takes delay cells behind it. In
+``shift``, ``scan_clk`` reaches the fabric mux at the north edge through clkbuf_8
+buffers at most 400 um apart up the gap and the channel between ``u_quad1`` and
+``u_quad2``, and delay cells in front of the mux's ``scan_clk`` input bring the
+fabric registers to the mean arrival of ``core_clk``, from which the port
+budgets count.
+
+The run record of release 1.2 gives the insertion delays, the cell counts and
+the power of both trees.
 
 Sign-off levels and figures
 ---------------------------

@@ -308,15 +308,108 @@ with_clock_cells {
   }
 }
 
-# leaves under every branch and clock gate, and the fabric tree below its mux
+# Splits points {x y item} into groups of at most limit points, each cut
+# across the wider side into parts of near-equal count. A group also keeps its
+# half perimeter, with weight microns for each point, within span: for a leaf
+# that sum stands for its load, which sets the slew.
+proc clusters {points limit span {weight 0.0}} {
+  set count [llength $points]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$count == 1 || ($parts <= 1 && $width + $height + $weight * $count <= $span)} {
+    return [list $points]
+  }
+  set parts [expr {max(2, $parts)}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $weight] \
+    [clusters [lrange $sorted $cut end] $limit $span $weight]
+}
+
+proc point_of {iterm} {
+  concat [pin_location $iterm] [list $iterm]
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# a buffer at the centre of points, fed from input, that takes over their pins
+proc drive_points {name master input points} {
+  lassign [centre_of $points] x y
+  set output [tree_stage $name $master $x $y $input]
+  foreach point $points {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# the smaller leaf buffer where the leaf's load allows it
+proc leaf_master {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set load [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys] + $::flow(clock_sink_load) * [llength $points]}]
+  expr {$load <= $::flow(clock_small_leaf_load) ? $::flow(clock_small_leaf_buffer) : $::flow(clock_leaf_buffer)}
+}
+
+# Leaves over clusters of the net's sinks, and buffers over groups of leaves
+# where the net has more than a group of them.
+proc build_leaves {net name} {
+  set sinks [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    point_of $iterm
+  }]
+  if {[llength $sinks] == 0} {
+    return
+  }
+  set leaves {}
+  foreach part [clusters $sinks $::flow(clock_leaf_sinks) $::flow(clock_leaf_load) $::flow(clock_sink_load)] {
+    set leaf clock_leaf_[incr ::leaf_serial]
+    drive_points $leaf [leaf_master $part] $net $part
+    lappend leaves [point_of [[$::block findInst $leaf] findITerm A]]
+  }
+  set groups [clusters $leaves $::flow(clock_group_leaves) $::flow(clock_group_span)]
+  if {[llength $groups] > 1} {
+    set index 0
+    foreach group $groups {
+      drive_points ${name}_[incr index] $::flow(clock_branch_buffer) $net $group
+    }
+  }
+}
+
+# Leaves below every branch, over registers or over clock gates, and below
+# every clock gate. The fabric tree below its mux is left to the tree builder.
+set leaf_serial 0
+with_clock_cells {
+  dict for {key entry} $branches {
+    lassign $entry head net
+    build_leaves $net [$head getName]
+  }
+  set gate_index 0
+  foreach gated $gated_nets {
+    build_leaves $gated clock_branch_gate_[incr gate_index]
+  }
+}
 set fabric_mux [find_instance "u_fab_clock_mux*"]
 set fabric_net [[$fabric_mux findITerm X] getNet]
 with_clock_cells {
   clock_tree_synthesis -root_buf $flow(clock_leaf_root) -buf_list $flow(clock_buffers) \
     -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
-    -max_slew $flow(clock_leaf_slew) -clk_nets [lmap net [concat [lmap {key entry} $branches { lindex $entry 1 }] $gated_nets $fabric_net] { $net getName }] \
-    {*}[flow_hook clock_tree]
+    -max_slew $flow(clock_leaf_slew) -clk_nets [$fabric_net getName] {*}[flow_hook clock_tree]
 }
+puts "CTS: $leaf_serial leaves below the branches and clock gates"
 
 # SRAM clock pins on the leaves of their capture registers
 foreach iterm $sram_clock_pins {
@@ -437,7 +530,10 @@ proc branch_entry {key} {
   lindex [dict get $::branches $key] 0
 }
 
-proc add_delay {key} {
+proc add_delay {key {master ""}} {
+  if {$master eq ""} {
+    set master $::flow(clock_delay_cell)
+  }
   set entry [branch_entry $key]
   set input [$entry findITerm A]
   set feed [$input getNet]
@@ -446,7 +542,7 @@ proc add_delay {key} {
   $input disconnect
   $input connect $inner
   lassign [$entry getLocation] x y
-  set inst [clock_cell $name $::flow(clock_delay_cell) [microns $x] [microns $y]]
+  set inst [clock_cell $name $master [microns $x] [microns $y]]
   [$inst findITerm A] connect $feed
   [$inst findITerm X] connect $inner
   dict lappend ::delays $key $inst
@@ -512,44 +608,50 @@ set target [expr {[mean $pin_times] + $insertion}]
 puts [format "CTS: quad pins at %s ns, insertion %.3f ns, register target %.3f ns" \
   [join [lmap t $pin_times { format %.3f $t }] { }] $insertion $target]
 
-# Each pass adds or takes out the cells that a branch lacks or has too many
-# of, by the delay that the cells showed in place so far.
-set step $flow(clock_delay_estimate)
+# A branch takes the largest delay cells first, each while it stays short by
+# more than three quarters of that cell's delay. Later passes add the smallest
+# cell where a branch is still short, and where it is late, turn its newest
+# cell into the next smaller one, or take it out if it is the smallest.
+set delay_masters [lmap {master delay} $flow(clock_delay_cells) { set master }]
+set smallest [lindex $flow(clock_delay_cells) end]
 for {set pass 1} {$pass <= $flow(clock_delay_passes)} {incr pass} {
-  set before [branch_arrivals]
-  set changes {}
-  dict for {key time} $before {
-    set count [expr {int(round(($target - $time) / $step))}]
-    set count [expr {max($count, -([dict exists $delays $key] ? [llength [dict get $delays $key]] : 0))}]
-    for {set i 0} {$i < $count} {incr i} {
-      with_clock_cells {
-        add_delay $key
+  set changes 0
+  dict for {key time} [branch_arrivals] {
+    set short [expr {$target - $time}]
+    set cells [expr {[dict exists $delays $key] ? [dict get $delays $key] : {}}]
+    if {$pass == 1} {
+      foreach {master delay} $flow(clock_delay_cells) {
+        while {$short > 0.75 * $delay} {
+          with_clock_cells {
+            add_delay $key $master
+          }
+          set short [expr {$short - $delay}]
+          incr changes
+        }
       }
-    }
-    for {set i 0} {$i < -$count} {incr i} {
-      remove_delay $key
-    }
-    if {$count != 0} {
-      dict set changes $key $count
+    } elseif {$short > 0.75 * $smallest} {
+      with_clock_cells {
+        add_delay $key [lindex $delay_masters end]
+      }
+      incr changes
+    } elseif {$short < -0.75 * $smallest && [llength $cells] > 0} {
+      set newest [lindex $cells end]
+      set at [lsearch -exact $delay_masters [[$newest getMaster] getName]]
+      if {$at == [llength $delay_masters] - 1} {
+        remove_delay $key
+      } else {
+        $newest swapMaster [[ord::get_db] findMaster [lindex $delay_masters [expr {$at + 1}]]]
+      }
+      incr changes
     }
   }
-  if {[dict size $changes] == 0} {
+  if {$changes == 0} {
     break
   }
   estimate_parasitics -placement
-  set after [branch_arrivals]
-  set gained 0.0
-  set cells 0
-  dict for {key count} $changes {
-    set gained [expr {$gained + [dict get $after $key] - [dict get $before $key]}]
-    incr cells $count
-  }
-  if {$cells != 0 && $gained / $cells > 0.05} {
-    set step [expr {$gained / $cells}]
-  }
 }
 estimate_parasitics -placement
-puts [format "CTS: %d delay cells of %s, %.3f ns each in place" $delay_count $flow(clock_delay_cell) $step]
+puts "CTS: $delay_count delay cells in front of the branches"
 dict for {key time} [branch_arrivals] {
   puts [format "CTS: branch %s at %.3f ns, %d sinks, %d delay cells" $key $time [llength $sinks_by_branch($key)] \
     [expr {[dict exists $delays $key] ? [llength [dict get $delays $key]] : 0}]]

@@ -269,6 +269,57 @@ foreach {mux pin} {u_core_clock_mux core_clk u_fab_clock_mux fab_clk} {
   }
 }
 
+# scan_clk reaches the fabric mux at the north edge through clock buffers up
+# the middle gap and the channel between u_quad1 and u_quad2, at most a span
+# apart, so that repair never buffers that clock as data. They are the first
+# part of the fabric tree's delay in shift mode and are named as such.
+proc place_near {inst x y} {
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [expr {[microns [$box xMax]] - [microns [[$inst getMaster] getWidth]]}]
+    if {$x1 < $x0} {
+      continue
+    }
+    set at [expr {min(max($x, $x0), $x1)}]
+    set distance [expr {abs($at - $x) + abs([microns [$box yMin]] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row $at]
+    }
+  }
+  lassign $best distance row at
+  set x0 [microns [[$row getBBox] xMin]]
+  set at [expr {$x0 + round(($at - $x0) / $::site_width) * $::site_width}]
+  place_inst -name [$inst getName] -location [list $at [microns [[$row getBBox] yMin]]] -orientation [$row getOrient] -status FIRM
+}
+
+set fabric_mux [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "u_fab_clock_mux*"] 0]
+set fabric_input [[$block findInst $fabric_mux] findITerm A1]
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set from [list [microns [$scan_pin xCenter]] [microns [$scan_pin yMax]]]
+lassign [$fabric_input getAvgXY] found x y
+set to [list [microns $x] [microns $y]]
+set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+set stages [expr {int(ceil($length / $flow(scan_path_span))) - 1}]
+set feed [$fabric_input getNet]
+[$block findInst $fabric_mux] setDoNotTouch 0
+$fabric_input disconnect
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $flow(scan_path_buffer)] scan_fabric_delay_path_$stage]
+  set fraction [expr {double($stage) / ($stages + 1)}]
+  place_near $inst [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+    [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
+  [$inst findITerm A] connect $feed
+  set feed [odb::dbNet_create $block scan_fabric_path_$stage]
+  $feed setSigType CLOCK
+  [$inst findITerm X] connect $feed
+  $inst setDoNotTouch 1
+}
+$fabric_input connect $feed
+[$block findInst $fabric_mux] setDoNotTouch 1
+puts "FLOORPLAN: $stages clock buffers carry scan_clk [format %.0f $length] um to the fabric mux"
+
 # release bits, kept for a change of the ID in metal
 foreach {part master} {u_tie sky130_fd_sc_hd__conb_1 u_gate sky130_fd_sc_hd__a21o_1} {
   set kept {}

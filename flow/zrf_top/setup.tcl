@@ -9,7 +9,7 @@ set flow(free_inputs) {scan_en}
 
 # test inputs held static in every mode, with their functional values
 set flow(static_inputs) {test_mode 0}
-set flow(static_slew_margin) 20
+set flow(static_slew_margin) 35
 
 # modes that join the functional one in the routed hold repair, with corners
 set flow(hold_modes) {shift fast}
@@ -61,6 +61,8 @@ set flow(horizontal_pin_size) {1.0 0.3}
 set flow(vertical_pin_size) {0.28 1.0}
 set flow(pin_spacing) 2.04
 set flow(pin_edge_clearance) 10.0
+set flow(scan_path_buffer) sky130_fd_sc_hd__clkbuf_8
+set flow(scan_path_span) 400.0
 set flow(clock_pin_gap) 1
 set flow(release_bits) 16
 set flow(release_reach) 20.0
@@ -90,13 +92,25 @@ set flow(clock_trunk_span) 450.0
 set flow(clock_trunk_layers) met4-met5
 set flow(clock_branch_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_leaf_root) sky130_fd_sc_hd__clkbuf_8
+set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+set flow(clock_small_leaf_buffer) sky130_fd_sc_hd__clkbuf_4
+set flow(clock_small_leaf_load) 250
+set flow(clock_leaf_sinks) 22
+set flow(clock_leaf_load) 540
+set flow(clock_sink_load) 20
+set flow(clock_group_leaves) 6
+set flow(clock_group_span) 300
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set flow(clock_columns) 8
+set flow(clock_columns) 16
 set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
 set flow(clock_leaf_slew) 0.2
 set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
-set flow(clock_delay_estimate) 0.2
-set flow(clock_delay_passes) 4
+set flow(clock_delay_cells) {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.8
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.5
+  sky130_fd_sc_hd__clkbuf_2 0.18
+}
+set flow(clock_delay_passes) 8
 set flow(clock_gate_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_gate_pad_step) 0.08
 set flow(clock_gate_pad_slew) 0.3
@@ -109,7 +123,7 @@ set flow(slew_limit) 0.5
 set flow(eco_slew_limit) 0.42
 set flow(clock_cluster_size) 20
 set flow(clock_cluster_diameter) 60
-set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_4
+set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(scan_fabric_delay_cells) {
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1

@@ -2,8 +2,9 @@
 # never see their slews. Their nets get an electrical repair of their own with
 # the case lifted for that pass alone, and set again before timing repair.
 # The pass repairs every other net as well, and keeps a slew margin for the
-# routes still to come, since a repair to the limit itself ended 4% over it once
-# extracted.
+# routes still to come and for sign-off's extraction, which gave a net across
+# the channel between two quads 55% more capacitance than the flow's (0.237
+# against 0.153 pF) and 53% more slew.
 proc repair_static_inputs {} {
   foreach {port value} $::flow(static_inputs) {
     unset_case_analysis [get_ports $port]
@@ -14,9 +15,9 @@ proc repair_static_inputs {} {
   }
 }
 
-# Data nets with pins over the slew limit, on the static nets too. They are
-# counted against the limit less a margin, since sign-off's extraction gave up
-# to 16% more slew on long nets than the flow's. Clock nets are the tree's.
+# Data nets with pins over the slew limit less a margin, on the static nets
+# too. The repair aims lower still, and these are the nets that it left over,
+# mostly long detours. Clock nets are the tree's.
 proc static_slew_violations {} {
   llength [slew_violator_nets]
 }
