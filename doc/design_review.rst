@@ -323,7 +323,11 @@ Review of the release 1.1 change
 The release 1.1 change (STATUS.BIST_DONE masked by the registered busy flag,
 and the ID register at 0x018, made as an ECO on the routed 1.0 top) was
 reviewed once, by reading, against the requirements and the release 1.0
-documents, before it was made. The change was corrected for each finding.
+documents, before it was made. The change was corrected for each finding. The
+ECO's patches, script, make include and sign-off configuration
+(``zrf_top_eco``) are kept in the release 1.1 commit d3c75cc, and the checks
+named below are those of its sign-off. Release 1.2 took the change into the
+sources, so none of these files is part of the current sources.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +347,9 @@ documents, before it was made. The change was corrected for each finding.
        change is a patch in ``eco/`` that make applies to a copy, and the ECO
        is a script on the rebuilt 1.0 database, judged by a configuration of
        its own with a frozen table.
-     - ``make base-check`` (the rebuilt base and the quad views against the
-       1.0 checksums) and the frozen check of ``zrf_top_eco``, both in
-       ``make signoff``
+     - in d3c75cc, ``make base-check`` (the rebuilt base and the quad views
+       against the 1.0 checksums) and the frozen check of ``zrf_top_eco``,
+       both in its ``make signoff``
    * - ECO-2
      - high
      - Release 1.1 reads minor release 1, so 14 of the 16 release bits are 0.
@@ -353,9 +357,9 @@ documents, before it was made. The change was corrected for each finding.
        needs a new gate, which changes the base layers.
      - Every release bit is a kept tie cell and gate pair behind
        ``zrf_release_bit``, under dont_touch.
-     - the metal-only change to minor release 2 (``make release-trial``),
-       judged by a frozen check that keeps the base layers, and a read of
-       0x018 on its netlist
+     - the metal-only change to minor release 2 on the 1.1 top
+       (``make release-trial`` in d3c75cc), judged by a frozen check that
+       keeps the base layers, and a read of 0x018 on its netlist
    * - ECO-3
      - medium
      - Moving STATUS.BIST_BUSY onto the raw busy flag would let a CTRL write
@@ -375,8 +379,8 @@ documents, before it was made. The change was corrected for each finding.
        survive the release run.
      - The bench changes go into the existing runs through the patch, and
        the bench at the quad's ports is the quad's main bench.
-     - the bench of ``zrf_top_eco``, and the quad's mutants in its release
-       run
+     - the bench of ``zrf_top_eco`` in d3c75cc, and the quad's mutants in its
+       release run
    * - ECO-5
      - low
      - The GDS carries time stamps, so a byte comparison of the quad GDS with
@@ -386,3 +390,103 @@ documents, before it was made. The change was corrected for each finding.
 
 The review found the tie cells' padding against npc.2 sound in every flow
 stage.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (clock trees designed from the floorplan at both
+levels, with the benches locked at release 1.1) was reviewed once, by reading,
+against the requirements, the released documents and the clock tree record of
+release 1.0. The plan was corrected before work began, for every finding
+that called for a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CLK-1
+     - high
+     - A quad target of 1.9 ns lay below the floor of the planned tree. Of
+       the quad's 3,834 flops, 3,160 sit behind clock gates, and the gated
+       path at ss adds up to 2.15 ns (port driver 0.20 ns, root clkbuf_16
+       0.38 ns, tap 0.44 ns, sdlclkp_4 0.61 ns, leaf clkbuf_8 0.45 ns, wire
+       0.07 ns), 2.26 ns in the slow view. From the west pin the top's
+       registers would then arrive at about 3.4 + 2.26 = 5.6 ns, over the
+       top's target of 5.5 ns.
+     - The quad's target is at most 2.2 ns on sign-off's
+       ``clock_latency_ns`` (release 1.1: 2.458 ns), set from that stage
+       budget. A clock gate may be cloned, with the equivalence proof. The
+       clock pins move south (CLK-4), and the top's target is at most 5.5 ns
+       on the same figure (release 1.1: 7.33 ns), with the mean top register
+       near 4.7 ns.
+     - the ``clock_latency_ns`` goals of ``signoff/zrf_quad.toml`` (2.2 ns)
+       and ``signoff/zrf_top.toml`` (5.5 ns) in ``make signoff``, the clock
+       report (``make clock-report``) with the insertion delay of each
+       group at every corner, and the equivalence check of each level
+   * - CLK-2
+     - none
+     - The locked pending row ``*`` was thought to let no NAME:CHECK row
+       through, so that a pending miss would fail the lock. The sign-off
+       command's lock check was tried on a copy of the project with the
+       locked benches, and the rows ``zrf_top:slack:*``,
+       ``zrf_top:goals:power_mw``, ``zrf_quad:mutants``, a full slack item
+       and a project key each passed under ``*``.
+     - No change. The project keeps one pending list, ``signoff/pending``,
+       since a second list beside the benches is refused.
+     - the lock check of every sign-off run
+   * - CLK-3
+     - medium
+     - The floorplan estimate of a tree of 750 buffers has a worst register
+       slew of 0.254 ns at ss, about 157 ps at typical, over the 150 ps
+       allowed at a clock pin. Shorter leaf nets need more leaves (about 818
+       buffers for 100 more leaves), and larger leaf buffers spend internal
+       power against a power goal that has no margin.
+     - At most 900 buffers in the core tree, delay cells included. Every
+       clock pin within 150 ps at typical. Large clock buffers on the root,
+       trunk and taps alone, and the leaves sized for the slew.
+     - the clock report: rule 2 (at most 900 stages in the top's core tree),
+       rule 3 (no fanout-one chains but the delay cells ``clock_delay_*``
+       and ``scan_fabric_delay*``), rule 4 (clkbuf_16 only on
+       ``clock_root*``, ``clock_trunk*`` and ``clock_tap*``), rule 5 (every
+       clock pin within 150 ps at typical) and rule 1 (no clock cell on a
+       data net), and the ``power_mw`` and ``clock_power_mw`` goals of both
+       levels, no higher than release 1.1
+   * - CLK-4
+     - medium
+     - The plan's "middle of the south edge, beside ``scan_clk``" named two
+       places. ``scan_clk`` sat west of ``u_mask_q0_b`` (x about 297 um),
+       from where quad 3 is 3,304 um away, farther than from the west pin.
+       The middle of the edge (x 1,645 um) lies under ``u_mask_q1_b``, and
+       met5 carries no north-south wire. Moving the fabric clock mux south as
+       well would add about 2.6 ns to the fabric tree for nothing.
+     - ``core_clk`` and ``scan_clk`` stand in the gap between
+       ``u_mask_q1_b`` and ``u_mask_q2_b``, with the core clock mux beside
+       them. The trunk climbs the gap on met4 and runs along the spine on
+       met5, so the far quad is about 1,960 um of trunk away. The fabric
+       clock mux stays beside ``fab_clk``.
+     - the floorplan checks (``core_clk`` on the south edge) and the clock
+       report of the release 1.2 run. The gap itself is set by the
+       floorplan script and has no check of its own.
+   * - CLK-5
+     - medium
+     - With the release 1.1 benches locked, ``make signoff`` of release 1.0
+       or 1.1 beside the current locked files fails the lock check, since
+       the 1.1 top bench is a patch in its commit and 1.0 has no quad bench.
+     - Releases 1.0 and 1.1 are rebuilt and signed off from clean clones of
+       their commits (c568c8c and d3c75cc), as their release checks were.
+       Their locked files are the limits alone.
+     - the release records of 1.0 and 1.1, each from ``make signoff`` in a
+       fresh clone
+
+The review found sound the testbench's ``+id`` plusarg for the release 1.2
+value (the locked top bench passed its twelve runs on the release 1.1 sources
+with RELEASE 0x0102 and ``+id=5a520102``), the port budgets counted from the
+mean register arrival, so that a change of insertion delay moves no budget,
+the bounds of the bridge crossings, which ignore clock latency, a met5 trunk in
+the spine between the straps at 610.88 and 660.88 um, and the scaling of delay
+cells from ss to ff over about 2 ns of padding (about 40 ps at ff).

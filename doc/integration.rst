@@ -53,20 +53,24 @@ edge   layer  ports, south to north or west to east                             
 =====  =====  ================================================================  ===================
 west   met3   ``trk_valid``, ``trk_data``                                       y 459 to 504
 west   met3   ``hit_sof``, ``hit_data``                                         y 514 to 633
-west   met3   ``core_rst_n``, ``core_clk``                                      y 643 to 645
+west   met3   ``core_rst_n``                                                    y 643
 east   met3   ``res_valid``, ``res_data``                                       y 459 to 504
 north  met2   ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,      x 1,797 to 1,983
               ``ahb_haddr``, ``ahb_hready``, ``ahb_hwdata``, ``fab_rst_n``,
               ``fab_clk``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
-south  met2   ``test_mode``, ``scan_en``, ``scan_clk``, scan bits 32 to 40      x 293 to 334
+south  met2   ``test_mode``, ``scan_en``, scan bits 32 to 40                    gap west of
+                                                                                ``u_mask_q0_b``
 south  met2   scan bits 0 to 7                                                  x 1,186 to 1,216
-south  met2   scan bits 8 to 15                                                 x 1,875 to 1,906
+south  met2   ``core_clk``, ``scan_clk``, scan bits 8 to 15                     gap x 1,785.7 to
+                                                                                1,995.0
 south  met2   scan bits 16 to 23                                                x 2,564 to 2,595
 south  met2   scan bits 24 to 31                                                x 3,206 to 3,237
 =====  =====  ================================================================  ===================
 
 The ``scan_in`` and ``scan_out`` pins of each chain stand side by side. Bits 8q to 8q+7 lie in the gap
-east of the B mask macro of quad q.
+east of the B mask macro of quad q. ``core_clk`` and ``scan_clk`` stand at the west end of quad 1's row, in
+the gap between ``u_mask_q1_b`` and ``u_mask_q2_b``, where the core clock tree starts. Two rows give only
+their gap, and the block's abstract gives the exact positions.
 
 Supplies and IR drop
 --------------------
@@ -90,16 +94,40 @@ Clocks
 ============  =====  ========  ==============================  =================================================
 clock         edge   period    tree root                       drives
 ============  =====  ========  ==============================  =================================================
-``core_clk``  west   9.433 ns  output of ``u_core_clock_mux``  core logic, SRAM clocks, the quads' ``core_clk``
+``core_clk``  south  9.433 ns  output of ``u_core_clock_mux``  core logic, SRAM clocks, the quads' ``core_clk``
 ``fab_clk``   north  20 ns     output of ``u_fab_clock_mux``   AHB slave and the fabric side of the bridge
 ``scan_clk``  south  40 ns     both muxes, in ``test_mode``    both trees
 ============  =====  ========  ==============================  =================================================
 
 ``fab_clk`` is asynchronous to ``core_clk``. Each root mux stands beside its clock pin, so that the tree
-starts at the edge. The quads' clock pins are sinks of the core tree, balanced against the top's registers
-with the insertion delay of the quad's timing view, and the clock pins of each SRAM sit on the leaf of its
-own capture registers. The port budgets count from the mean clock arrival at the block's registers, so the
-chip must time its side against that arrival, which the mode constraints give.
+starts at the edge. Both trees are designed from the floorplan. The core tree climbs from its root through
+the gap between ``u_mask_q1_b`` and ``u_mask_q2_b`` on met4 to the spine and runs from there both ways
+along the spine on met5, between the straps of the grid. Taps of equal delay reach the four quads' clock
+pins. Branches from the trunk reach the register groups of the north and south strips, and delay cells
+balance each branch against a quad pin plus the insertion delay of the quad's timing view. The clock pins
+of each SRAM sit on the leaf of its own capture registers. Inside the quad, a root buffer at the clock pin
+drives a trunk with taps over the register groups, and the clock gates and leaf buffers follow. The port
+budgets count from the mean clock arrival at the block's registers, so the chip must time its side against
+that arrival, which the mode constraints give.
+
+Clock insertion delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree is balanced so that a quad's registers, reached through its clock pin and the quad's own
+tree, see the clock when the top's registers do. Sign-off's clock latency must not exceed 2.2 ns at the
+quad and 5.5 ns at the top, as goals of the two levels. The project's clock report gives the insertion
+delay of each group of sinks (the top's registers, the quads' registers and the SRAMs) at every corner.
+
+==============================  ============================  =================================  ==============
+path                            from                          to                                 delay at ss
+==============================  ============================  =================================  ==============
+core tree, top registers        ``core_clk`` pin              the top's registers                not measured
+core tree, quad pins            ``core_clk`` pin              the four quads' ``core_clk`` pins  not measured
+inside the quad                 the quad's ``core_clk`` pin   the quad's registers               not measured
+fabric tree                     ``fab_clk`` pin               the fabric registers               not measured
+==============================  ============================  =================================  ==============
+
+These delays have not yet been measured on the release 1.2 layout.
 
 Resets
 ------
@@ -201,17 +229,25 @@ timed by the sign-off. The ``test_mode`` net runs die-wide with a buffer tree of
 Release and ID register
 -----------------------
 
-This is release 1.1 of the block, a functional ECO of the release 1.0 layout. Only the top's register
-block changed: STATUS.BIST_DONE is masked by the registered busy flag, and the read-only ID register at
-offset 0x018 reads 0x5A520101 (block code 0x5A52, major release 1, minor release 1). The quads, the pins,
-the clock trees and every 1.0 cell are unchanged, and the views of ``zrf_quad`` equal those of 1.0. The
-interface document lists the changes (section Changes from release 1.0). Software can read ID to tell the
-releases apart, since a read of 0x018 gets ERROR in release 1.0.
+This is release 1.2 of the block. It has the function of release 1.1, and both levels are laid out again
+with clock trees designed from the floorplan. The read-only ID register at offset 0x018 reads 0x5A520102
+(block code 0x5A52, major release 1, minor release 2). ``core_clk`` and ``scan_clk`` stand in new places
+on the south edge (section Placement and pins), and the other pins keep their edges. The interface
+document lists the changes (section Changes between releases). Software can read ID to tell the releases
+apart: release 1.1 reads 0x5A520101, and a read of 0x018 gets ERROR in release 1.0.
 
-``make`` builds the release 1.0 layout from the unchanged sources. ``make eco`` applies the patches in
-``eco/`` to a copy of the sources, synthesizes that copy as the reference of the checks, and runs the ECO
-script ``eco/eco.tcl`` on the finished 1.0 database. The 1.1 layout and its views are written to
-``build/eco/zrf_top``, and ``make handoff`` packs them in place of the 1.0 top.
+``make`` builds both levels of release 1.2 from the sources, ``make signoff`` signs them off, and
+``make handoff`` packs the views.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 are rebuilt and signed off from clean clones of their own commits, as their release
+checks were: c568c8c for release 1.0 and d3c75cc for release 1.1. ``make signoff`` in such a clone
+rebuilds that release. For release 1.1 it builds the 1.0 top and then runs the ECO on it, since the ECO's
+patches, script and sign-off configuration are kept in that commit alone. Neither release can be signed
+off beside the current locked files, which hold the release 1.1 benches. Release 1.1 has its top bench
+only as a patch and release 1.0 has no quad bench, so the lock check fails for both.
 
 Release changes in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,12 +259,15 @@ gate's A2 input is wired to, HI for 1 and LO for 0, so a later release changes a
 wire to the other output of the same tie cell. No cell is added, moved or resized, and the base layers
 stay as they are.
 
-1. Run ``eco/release_change.tcl`` on the released database with ``MAJOR`` and ``MINOR`` set to the new
-   release (``make release-trial TRIAL_RELEASE="1 2"`` does this on a scratch copy). The script finds the
-   pairs by name, moves A2 of every bit that changes, and routes the two nets of each moved bit again.
+1. Run ``flow/zrf_top/release_change.tcl`` on the released database with ``MAJOR`` and ``MINOR`` set to
+   the new release. ``make release-trial`` does this on a scratch copy in ``build/release_trial/zrf_top``,
+   for minor release 3 unless ``TRIAL_RELEASE`` names another (``TRIAL_RELEASE="1 3"`` by default). The
+   script finds the pairs by name, moves A2 of every bit that changes, and routes the two nets of each
+   moved bit again.
 2. Judge the result against the released layout with a configuration such as
    ``signoff/zrf_top_release_trial.toml``, whose frozen check keeps ``base_layers``, placement, clock
-   tree, pins, outline and ports.
+   tree, pins, outline and ports. ``make release-trial`` runs that check and then reads ID on the changed
+   netlist in simulation, where it expects 0x5A520103 for the default release.
 3. Change RELEASE in the register block's sources and the expected ID in the testbench, and run the full
    sign-off of the new release.
 
