@@ -312,21 +312,21 @@ with_clock_cells {
 # across the wider side into parts of near-equal count. A group also keeps its
 # half perimeter, with weight microns for each point, within span: for a leaf
 # that sum stands for its load, which sets the slew.
-proc clusters {points limit span {weight 0.0}} {
+proc clusters {points limit span {weight 0.0} {reach 1e9}} {
   set count [llength $points]
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set parts [expr {($count + $limit - 1) / $limit}]
-  if {$count == 1 || ($parts <= 1 && $width + $height + $weight * $count <= $span)} {
+  if {$count == 1 || ($parts <= 1 && $width + $height + $weight * $count <= $span && $width + $height <= $reach)} {
     return [list $points]
   }
   set parts [expr {max(2, $parts)}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
   set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $weight] \
-    [clusters [lrange $sorted $cut end] $limit $span $weight]
+  concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $weight $reach] \
+    [clusters [lrange $sorted $cut end] $limit $span $weight $reach]
 }
 
 proc point_of {iterm} {
@@ -365,8 +365,10 @@ proc leaf_master {points} {
 }
 
 # Leaves over clusters of the net's sinks, and buffers over groups of leaves
-# where the net has more than a group of them.
-proc build_leaves {net name} {
+# where the net has more than a group of them. A branch whose sinks make one
+# leaf drives them itself, and a group of one leaf takes no buffer, so that no
+# buffer drives a single buffer.
+proc build_leaves {net name gated} {
   set sinks [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     point_of $iterm
@@ -374,32 +376,62 @@ proc build_leaves {net name} {
   if {[llength $sinks] == 0} {
     return
   }
+  set parts [clusters $sinks $::flow(clock_leaf_sinks) $::flow(clock_leaf_load) $::flow(clock_sink_load) \
+    $::flow(clock_leaf_span)]
+  if {[llength $parts] == 1 && !$gated} {
+    return [centre_of $sinks]
+  }
   set leaves {}
-  foreach part [clusters $sinks $::flow(clock_leaf_sinks) $::flow(clock_leaf_load) $::flow(clock_sink_load)] {
+  foreach part $parts {
     set leaf clock_leaf_[incr ::leaf_serial]
     drive_points $leaf [leaf_master $part] $net $part
     lappend leaves [point_of [[$::block findInst $leaf] findITerm A]]
   }
   set groups [clusters $leaves $::flow(clock_group_leaves) $::flow(clock_group_span)]
-  if {[llength $groups] > 1} {
-    set index 0
-    foreach group $groups {
-      drive_points ${name}_[incr index] $::flow(clock_branch_buffer) $net $group
+  set loads {}
+  set index 0
+  foreach group $groups {
+    if {[llength $groups] == 1 || [llength $group] == 1} {
+      lappend loads {*}$group
+      continue
     }
+    set buffer ${name}_[incr index]
+    drive_points $buffer $::flow(clock_branch_buffer) $net $group
+    lappend loads [point_of [[$::block findInst $buffer] findITerm A]]
   }
+  return [centre_of $loads]
+}
+
+# a cell moves to the centre of what it drives
+proc move_to {inst point} {
+  lassign $point x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
 }
 
 # Leaves below every branch, over registers or over clock gates, and below
 # every clock gate. The fabric tree below its mux is left to the tree builder.
+# Each gate and each branch buffer then moves to the centre of what it
+# drives, the gates first, so that the leaves over the gates see where they
+# stand.
 set leaf_serial 0
 with_clock_cells {
-  dict for {key entry} $branches {
-    lassign $entry head net
-    build_leaves $net [$head getName]
-  }
   set gate_index 0
   foreach gated $gated_nets {
-    build_leaves $gated clock_branch_gate_[incr gate_index]
+    set centre [build_leaves $gated clock_branch_gate_[incr gate_index] 1]
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal] && $centre ne ""} {
+        move_to [$iterm getInst] $centre
+      }
+    }
+  }
+  dict for {key entry} $branches {
+    lassign $entry head net
+    set centre [build_leaves $net [$head getName] 0]
+    if {$centre ne ""} {
+      move_to $head $centre
+    }
   }
 }
 set fabric_mux [find_instance "u_fab_clock_mux*"]

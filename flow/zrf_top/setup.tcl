@@ -99,7 +99,8 @@ set flow(clock_leaf_sinks) 22
 set flow(clock_leaf_load) 540
 set flow(clock_sink_load) 20
 set flow(clock_group_leaves) 6
-set flow(clock_group_span) 300
+set flow(clock_group_span) 250
+set flow(clock_leaf_span) 250
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_columns) 16
 set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
