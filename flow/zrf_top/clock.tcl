@@ -365,9 +365,10 @@ proc leaf_master {points} {
 }
 
 # Leaves over clusters of the net's sinks, and buffers over groups of leaves
-# where the net has more than a group of them. A branch whose sinks make one
-# leaf drives them itself, and a group of one leaf takes no buffer, so that no
-# buffer drives a single buffer.
+# where the net has more than a group of them. A gate, made its largest size,
+# drives up to a few leaves itself, and groups of leaves through buffers beyond
+# that. A branch whose sinks make one leaf drives them itself, and a group of
+# one leaf takes no buffer, so that no buffer drives a single buffer.
 proc build_leaves {net name gated} {
   set sinks [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -390,8 +391,11 @@ proc build_leaves {net name gated} {
   set groups [clusters $leaves $::flow(clock_group_leaves) $::flow(clock_group_span)]
   set loads {}
   set index 0
+  if {$gated && [llength $leaves] <= $::flow(clock_gate_leaves)} {
+    set groups [list $leaves]
+  }
   foreach group $groups {
-    if {[llength $groups] == 1 || [llength $group] == 1} {
+    if {[llength $group] == 1 || ([llength $groups] == 1 && (!$gated || [llength $group] <= $::flow(clock_gate_leaves)))} {
       lappend loads {*}$group
       continue
     }
@@ -422,7 +426,12 @@ with_clock_cells {
     set centre [build_leaves $gated clock_branch_gate_[incr gate_index] 1]
     foreach iterm [$gated getITerms] {
       if {[$iterm isOutputSignal] && $centre ne ""} {
-        move_to [$iterm getInst] $centre
+        set gate [$iterm getInst]
+        move_to $gate $centre
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $gate swapMaster [[ord::get_db] findMaster $flow(clock_gate_cell)]
+        $gate setDoNotTouch $kept
       }
     }
   }

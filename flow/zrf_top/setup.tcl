@@ -104,6 +104,8 @@ set flow(clock_leaf_span) 250
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_columns) 16
 set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
+set flow(clock_gate_cell) sky130_fd_sc_hd__sdlclkp_4
+set flow(clock_gate_leaves) 3
 set flow(clock_leaf_slew) 0.2
 set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
 set flow(clock_delay_cells) {
