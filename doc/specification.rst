@@ -806,20 +806,29 @@ that the four taps are equally far from their drivers and each quad pin is
 reached through the same number of stages. The taps are clkbuf_16 below the
 quad pins.
 
-The registers of each strip (north and spine) are taken in sixteen columns,
-those behind a clock gate apart from the others. Each column hangs from the
-trunk net whose stretch holds it, through a clkbuf_8 branch buffer. Below each
-branch and each clock gate, leaves are drawn as in the quad (at most 22 sinks,
-with the same bound on their load), and where a branch or gate has more than
-six leaves, further clkbuf_8 branch buffers each drive at most six within
-300 um. The tree builder draws only the fabric tree, below its mux. The clock
+Each clock gate of the top drives leaves over its own registers, drawn as in
+the quad (at most 22 sinks, with the same bound on their load, and within
+250 um), stands at their centre, and is made sdlclkp_4. It drives up to three
+leaves itself, and groups of leaves through clkbuf_8 buffers beyond that. The
+registers and gates then fall into four bands (the south edge strip with the
+gaps of the B row, the spine, the north strip, and the north edge strip with
+the gaps of the A row) and sixteen columns, the gates apart from the
+registers. Each column of a band takes a clkbuf_8 branch buffer at the centre
+of its leaves, which are drawn in the same way, with a clkbuf_8 buffer over
+each group of up to six leaves within 250 um. The branch buffer is fed from the
+trunk net whose stretch holds its column, the spine trunk for the two southern
+bands and the north trunk for the others. The tree builder draws only the
+fabric tree, below its mux. The clock
 pins of each SRAM join the leaf net of their own capture registers through a
 clkbuf_8 beside those registers, which drives the wire to the macro.
 
 The registers are balanced against a quad pin plus the quad's insertion delay,
 which is the middle of the earliest and latest clock tree paths of the quad's
-slow view at the pin's slew. Delay cells (clkbuf_2) in front of each branch
-buffer bring the mean of its registers to that target, and a clock gate whose
+slow view at the pin's slew. Delay cells in front of each branch buffer bring
+the mean of its registers to that target, the largest first (clkdlybuf4s50,
+clkdlybuf4s25, clkbuf_2), and stand spread along the way from the trunk to the
+branch buffer, so that no net of the way is longer than 250 um; a branch short
+of cells for that takes clkbuf_8 repeaters among them. A clock gate whose
 registers stay early by more than 80 ps takes delay cells behind it. In
 ``shift``, ``scan_clk`` reaches the fabric mux at the north edge through clkbuf_8
 buffers at most 400 um apart up the gap and the channel between ``u_quad1`` and

@@ -61,6 +61,7 @@ set quad_middle [expr {($quad_bottom + $quad_top) / 2}]
 set quad_pins [lmap quad $quads { $quad findITerm core_clk }]
 set quad_pin_x [lmap pin $quad_pins { lindex [pin_location $pin] 0 }]
 set a_row_bottom [microns [[[find_instance "u_mask_q0_a.u_macro"] getBBox] yMin]]
+set b_row_top [microns [[[find_instance "u_mask_q0_b.u_macro"] getBBox] yMax]]
 
 # The trunk runs on met5 between two straps of the grid: in the spine along
 # the highest pair below the quads, in the north strip in the widest space
@@ -258,56 +259,6 @@ dict for {key nets} $trunk_nets {
 }
 keep_layers $trunk_names $flow(clock_trunk_layers)
 
-# Register groups by column and by strip. Each hangs from the trunk net
-# whose stretch holds its column, through a branch buffer on the trunk and
-# the delay cells that balance it. The clock gates of a group take a branch
-# of their own, since the tree builder balances no tree behind a gate
-# against the registers of the net that it builds.
-set groups {}
-foreach iterm $sinks {
-  if {[lsearch -exact $quad_pins $iterm] >= 0} {
-    continue
-  }
-  lassign [pin_location $iterm] x y
-  set column [expr {min($flow(clock_columns) - 1, max(0, int(($x - $core_left) / $column_width)))}]
-  set row [expr {$y > $quad_middle ? "north" : "spine"}]
-  set kind [expr {[string match $flow(clock_gate_cells) [[[$iterm getInst] getMaster] getName]] ? "gated" : "plain"}]
-  dict lappend groups $row,$column,$kind $iterm
-}
-
-proc trunk_feed {nets x} {
-  set feed [lindex $nets 0 1]
-  foreach entry $nets {
-    lassign $entry position net
-    if {abs($x - [lindex $nets 0 0]) >= abs($position - [lindex $nets 0 0])} {
-      set feed $net
-    }
-  }
-  return $feed
-}
-
-set branches {}
-set gated_nets {}
-with_clock_cells {
-  foreach key [lsort -dictionary [dict keys $groups]] {
-    lassign [split $key ,] row column kind
-    set x [expr {$core_left + ($column + 0.5) * $column_width}]
-    set side [expr {$x < $climb_x ? "west" : "east"}]
-    set y [expr {$row eq "spine" ? $spine_y : $north_y}]
-    set feed [trunk_feed [dict get $trunk_nets $row,$side] $x]
-    set name clock_branch_${row}_$column[expr {$kind eq "gated" ? "_gated" : ""}]
-    set net [tree_stage $name $flow(clock_branch_buffer) $x $y $feed]
-    foreach iterm [dict get $groups $key] {
-      $iterm connect $net
-      set inst [$iterm getInst]
-      if {[string match $flow(clock_gate_cells) [[$inst getMaster] getName]]} {
-        lappend gated_nets [[$inst findITerm GCLK] getNet]
-      }
-    }
-    dict set branches $key [list [$block findInst $name] $net]
-  }
-}
-
 # Splits points {x y item} into groups of at most limit points, each cut
 # across the wider side into parts of near-equal count. A group also keeps its
 # half perimeter, with weight microns for each point, within span: for a leaf
@@ -414,27 +365,93 @@ proc move_to {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-# Leaves below every branch, over registers or over clock gates, and below
-# every clock gate. The fabric tree below its mux is left to the tree builder.
-# Each gate and each branch buffer then moves to the centre of what it
-# drives, the gates first, so that the leaves over the gates see where they
-# stand.
+# Each clock gate drives leaves over its own registers and moves to their
+# centre, made its largest size, before the gates join the columns below.
 set leaf_serial 0
+set gate_index 0
 with_clock_cells {
-  set gate_index 0
-  foreach gated $gated_nets {
+  foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {![string match $flow(clock_gate_cells) [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
     set centre [build_leaves $gated clock_branch_gate_[incr gate_index] 1]
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isOutputSignal] && $centre ne ""} {
-        set gate [$iterm getInst]
-        move_to $gate $centre
-        set kept [$gate isDoNotTouch]
-        $gate setDoNotTouch 0
-        $gate swapMaster [[ord::get_db] findMaster $flow(clock_gate_cell)]
-        $gate setDoNotTouch $kept
-      }
+    if {$centre ne ""} {
+      move_to $gate $centre
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $flow(clock_gate_cell)]
+      $gate setDoNotTouch $kept
     }
   }
+}
+
+# Register groups by column and by band: the south edge strip and the B row
+# gaps, the spine, the north strip, and the north edge strip with the A row
+# gaps. Each hangs from the trunk net
+# whose stretch holds its column, through a branch buffer on the trunk and
+# the delay cells that balance it. The clock gates of a group take a branch
+# of their own, since the tree builder balances no tree behind a gate
+# against the registers of the net that it builds.
+set groups {}
+foreach iterm $sinks {
+  if {[lsearch -exact $quad_pins $iterm] >= 0} {
+    continue
+  }
+  lassign [pin_location $iterm] x y
+  set column [expr {min($flow(clock_columns) - 1, max(0, int(($x - $core_left) / $column_width)))}]
+  if {$y < $b_row_top} {
+    set row south
+  } elseif {$y < $quad_middle} {
+    set row spine
+  } elseif {$y < $a_row_bottom} {
+    set row north
+  } else {
+    set row top
+  }
+  set kind [expr {[string match $flow(clock_gate_cells) [[[$iterm getInst] getMaster] getName]] ? "gated" : "plain"}]
+  dict lappend groups $row,$column,$kind $iterm
+}
+
+proc trunk_feed {nets x} {
+  set feed [lindex $nets 0 1]
+  foreach entry $nets {
+    lassign $entry position net
+    if {abs($x - [lindex $nets 0 0]) >= abs($position - [lindex $nets 0 0])} {
+      set feed $net
+    }
+  }
+  return $feed
+}
+
+set branches {}
+set gated_nets {}
+with_clock_cells {
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    lassign [split $key ,] row column kind
+    set x [expr {$core_left + ($column + 0.5) * $column_width}]
+    set side [expr {$x < $climb_x ? "west" : "east"}]
+    set trunk [expr {$row in {south spine} ? "spine" : "north"}]
+    set y [expr {$trunk eq "spine" ? $spine_y : $north_y}]
+    set feed [trunk_feed [dict get $trunk_nets $trunk,$side] $x]
+    set name clock_branch_${row}_$column[expr {$kind eq "gated" ? "_gated" : ""}]
+    set net [tree_stage $name $flow(clock_branch_buffer) $x $y $feed]
+    foreach iterm [dict get $groups $key] {
+      $iterm connect $net
+      set inst [$iterm getInst]
+      if {[string match $flow(clock_gate_cells) [[$inst getMaster] getName]]} {
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+    dict set branches $key [list [$block findInst $name] $net]
+  }
+}
+
+# Leaves below every branch, over registers or over clock gates, and each
+# branch buffer at the centre of what it drives. The fabric tree below its mux
+# is left to the tree builder.
+with_clock_cells {
   dict for {key entry} $branches {
     lassign $entry head net
     set centre [build_leaves $net [$head getName] 0]
@@ -642,6 +659,47 @@ read_constraints
 set_wire_estimates
 estimate_parasitics -placement
 
+# The branch buffer stands at the centre of its registers, which can lie far
+# from the trunk. Its delay cells stand spread evenly along the way from the
+# trunk buffer that feeds it, so that no net of the way is longer than a
+# reach, and a branch that lacks cells for that takes clkbuf_8 repeaters among
+# its delay cells.
+proc spread_delays {key} {
+  lassign [dict get $::branches $key] head net
+  set entry [branch_entry $key]
+  set feed [[$entry findITerm A] getNet]
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] fx fy
+  lassign [$head getLocation] hx hy
+  set distance [expr {(abs($fx - $hx) + abs($fy - $hy)) / double($::dbu)}]
+  set needed [expr {int(ceil($distance / $::flow(clock_branch_reach))) - 1}]
+  set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
+  while {[llength $cells] < $needed} {
+    with_clock_cells {
+      add_delay $key $::flow(clock_branch_repeater)
+    }
+    set cells [dict get $::delays $key]
+  }
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {($index + 1.0) / ($count + 1)}]
+    move_to [lindex $cells $index] [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
+      [expr {($hy + $fraction * ($fy - $hy)) / double($::dbu)}]]
+  }
+}
+
+# The ways to far branch buffers take their repeaters first, so that the
+# trunk carries no long branch wire when the quad pins are timed.
+dict for {key entry} $branches {
+  spread_delays $key
+}
+estimate_parasitics -placement
+
 set pin_times [lmap pin $quad_pins { arrival $pin }]
 set pin_slews [lmap pin $quad_pins { pin_property $pin slew_max }]
 set insertion [quad_insertion [mean $pin_slews]]
@@ -670,6 +728,8 @@ for {set pass 1} {$pass <= $flow(clock_delay_passes)} {incr pass} {
           incr changes
         }
       }
+      spread_delays $key
+      incr changes
     } elseif {$short > 0.75 * $smallest} {
       with_clock_cells {
         add_delay $key [lindex $delay_masters end]

@@ -114,6 +114,8 @@ set flow(clock_delay_cells) {
   sky130_fd_sc_hd__clkbuf_2 0.18
 }
 set flow(clock_delay_passes) 8
+set flow(clock_branch_reach) 250.0
+set flow(clock_branch_repeater) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_gate_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_gate_pad_step) 0.08
 set flow(clock_gate_pad_slew) 0.3
