@@ -660,10 +660,9 @@ set_wire_estimates
 estimate_parasitics -placement
 
 # The branch buffer stands at the centre of its registers, which can lie far
-# from the trunk. Its delay cells stand spread evenly along the way from the
-# trunk buffer that feeds it, so that no net of the way is longer than a
-# reach, and a branch that lacks cells for that takes clkbuf_8 repeaters among
-# its delay cells.
+# from the trunk. clkbuf_8 repeaters stand evenly along the way from the trunk
+# buffer that feeds it, so that no net of the way is longer than a reach, and
+# the delay cells, which drive weakly, stand beside the branch buffer.
 proc spread_delays {key} {
   lassign [dict get $::branches $key] head net
   set entry [branch_entry $key]
@@ -679,16 +678,26 @@ proc spread_delays {key} {
   set distance [expr {(abs($fx - $hx) + abs($fy - $hy)) / double($::dbu)}]
   set needed [expr {int(ceil($distance / $::flow(clock_branch_reach))) - 1}]
   set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
-  while {[llength $cells] < $needed} {
+  set repeaters [lsearch -all -inline -exact [lmap cell $cells { [$cell getMaster] getName }] $::flow(clock_branch_repeater)]
+  for {set count [llength $repeaters]} {$count < $needed} {incr count} {
     with_clock_cells {
       add_delay $key $::flow(clock_branch_repeater)
     }
-    set cells [dict get $::delays $key]
   }
-  set count [llength $cells]
+  set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
+  set repeaters [lmap cell $cells {
+    if {[[$cell getMaster] getName] ne $::flow(clock_branch_repeater)} continue
+    set cell
+  }]
+  foreach cell $cells {
+    if {[lsearch -exact $repeaters $cell] < 0} {
+      move_to $cell [list [expr {$hx / double($::dbu)}] [expr {$hy / double($::dbu)}]]
+    }
+  }
+  set count [llength $repeaters]
   for {set index 0} {$index < $count} {incr index} {
     set fraction [expr {($index + 1.0) / ($count + 1)}]
-    move_to [lindex $cells $index] [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
+    move_to [lindex $repeaters $index] [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
       [expr {($hy + $fraction * ($fy - $hy)) / double($::dbu)}]]
   }
 }
@@ -735,7 +744,8 @@ for {set pass 1} {$pass <= $flow(clock_delay_passes)} {incr pass} {
         add_delay $key [lindex $delay_masters end]
       }
       incr changes
-    } elseif {$short < -0.75 * $smallest && [llength $cells] > 0} {
+    } elseif {$short < -0.75 * $smallest && [llength $cells] > 0
+        && [[[lindex $cells end] getMaster] getName] ne $flow(clock_branch_repeater)} {
       set newest [lindex $cells end]
       set at [lsearch -exact $delay_masters [[$newest getMaster] getName]]
       if {$at == [llength $delay_masters] - 1} {

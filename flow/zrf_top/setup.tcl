@@ -12,7 +12,7 @@ set flow(static_inputs) {test_mode 0}
 set flow(static_slew_margin) 35
 
 # modes that join the functional one in the routed hold repair, with corners
-set flow(hold_modes) {shift fast}
+set flow(hold_modes) {shift fast bist {slow fast}}
 
 # The SRAMs come in as run-time views under the build folder: Liberty
 # without the 0.04 ns pin slew limit, and LEF with antenna gate areas on the
@@ -96,7 +96,7 @@ set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_small_leaf_buffer) sky130_fd_sc_hd__clkbuf_4
 set flow(clock_small_leaf_load) 250
 set flow(clock_leaf_sinks) 22
-set flow(clock_leaf_load) 540
+set flow(clock_leaf_load) 500
 set flow(clock_sink_load) 20
 set flow(clock_group_leaves) 6
 set flow(clock_group_span) 250
