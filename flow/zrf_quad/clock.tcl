@@ -379,5 +379,8 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# the cells that the tree script made join the supply nets
+global_connect
+
 save_stage cts
 report_stage cts

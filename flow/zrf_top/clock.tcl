@@ -909,5 +909,8 @@ repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement
 check_placement
 
+# the cells that the tree script made join the supply nets
+global_connect
+
 save_stage cts
 report_stage cts
