@@ -662,7 +662,8 @@ estimate_parasitics -placement
 # The branch buffer stands at the centre of its registers, which can lie far
 # from the trunk. clkbuf_8 repeaters stand evenly along the way from the trunk
 # buffer that feeds it, so that no net of the way is longer than a reach, and
-# the delay cells, which drive weakly, stand beside the branch buffer.
+# each delay cell, which drives weakly, stands beside the repeater or branch
+# buffer that it drives.
 proc spread_delays {key} {
   lassign [dict get $::branches $key] head net
   set entry [branch_entry $key]
@@ -685,20 +686,16 @@ proc spread_delays {key} {
     }
   }
   set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
-  set repeaters [lmap cell $cells {
-    if {[[$cell getMaster] getName] ne $::flow(clock_branch_repeater)} continue
-    set cell
-  }]
+  set count [llength [lsearch -all -exact [lmap cell $cells { [$cell getMaster] getName }] $::flow(clock_branch_repeater)]]
+  set place [list [expr {$hx / double($::dbu)}] [expr {$hy / double($::dbu)}]]
+  set index 0
   foreach cell $cells {
-    if {[lsearch -exact $repeaters $cell] < 0} {
-      move_to $cell [list [expr {$hx / double($::dbu)}] [expr {$hy / double($::dbu)}]]
+    if {[[$cell getMaster] getName] eq $::flow(clock_branch_repeater)} {
+      set fraction [expr {([incr index]) / ($count + 1.0)}]
+      set place [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
+        [expr {($hy + $fraction * ($fy - $hy)) / double($::dbu)}]]
     }
-  }
-  set count [llength $repeaters]
-  for {set index 0} {$index < $count} {incr index} {
-    set fraction [expr {($index + 1.0) / ($count + 1)}]
-    move_to [lindex $repeaters $index] [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
-      [expr {($hy + $fraction * ($fy - $hy)) / double($::dbu)}]]
+    move_to $cell $place
   }
 }
 

@@ -96,7 +96,7 @@ set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_small_leaf_buffer) sky130_fd_sc_hd__clkbuf_4
 set flow(clock_small_leaf_load) 250
 set flow(clock_leaf_sinks) 22
-set flow(clock_leaf_load) 500
+set flow(clock_leaf_load) 460
 set flow(clock_sink_load) 20
 set flow(clock_group_leaves) 6
 set flow(clock_group_span) 250
