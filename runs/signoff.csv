@@ -1,34 +1,34 @@
 name,figure,value
 zrf_quad,bench_cycles,6428
-zrf_quad,cell_area_um2,176781
+zrf_quad,cell_area_um2,175647
 zrf_quad,core_area_um2,252724
 zrf_quad,die_area_um2,263424
 zrf_quad,excepted_endpoints,0
 zrf_quad,exceptions,2
-zrf_quad,hold_slack_ns,0.109177
+zrf_quad,hold_slack_ns,0.087628
 zrf_quad,period_ns,9.433
-zrf_quad,power_mw,9.50454
-zrf_quad,setup_slack_ns,0.726938
-zrf_quad,synth_cells,13582
-zrf_quad,timed_endpoints,15590
-zrf_quad,wire_length_um,752153
+zrf_quad,power_mw,9.67082
+zrf_quad,setup_slack_ns,0.730181
+zrf_quad,synth_cells,13711
+zrf_quad,timed_endpoints,15606
+zrf_quad,wire_length_um,754176
 zrf_top,bench_cycles,1945
 zrf_top,bench_latency_cycles,17
 zrf_top,bench_tracks_per_frame,8
-zrf_top,cell_area_um2,315493
+zrf_top,cell_area_um2,320631
 zrf_top,core_area_um2,5.30054e+06
 zrf_top,die_area_um2,5.41205e+06
 zrf_top,excepted_endpoints,777
 zrf_top,exceptions,24
-zrf_top,hold_slack_ns,0.096485
+zrf_top,hold_slack_ns,0.07423
 zrf_top,max_delays_ns,43.433
 zrf_top,multicycles,5
 zrf_top,period_ns,9.433
-zrf_top,power_mw,218.691
-zrf_top,setup_slack_ns,1.08434
-zrf_top,synth_cells,9940
+zrf_top,power_mw,220.803
+zrf_top,setup_slack_ns,-0.403301
+zrf_top,synth_cells,10050
 zrf_top,timed_endpoints,41332
-zrf_top,wire_length_um,3.13886e+06
+zrf_top,wire_length_um,3.29174e+06
 zrf_top_eco,bench_cycles,1945
 zrf_top_eco,bench_latency_cycles,17
 zrf_top_eco,bench_tracks_per_frame,8
