@@ -807,8 +807,9 @@ reached through the same number of stages. The taps are clkbuf_16 below the
 quad pins.
 
 Each clock gate of the top drives leaves over its own registers, drawn as in
-the quad (at most 22 sinks, with the same bound on their load, and within
-250 um), stands at their centre, and is made sdlclkp_4. It drives up to three
+the quad (at most 22 sinks, but with their load bounded at 460 um and their
+half perimeter at 250 um, since the top's leaves reached 156 ps at typical
+under a bound of 500 um), stands at their centre, and is made sdlclkp_4. It drives up to three
 leaves itself, and groups of leaves through clkbuf_8 buffers beyond that. The
 registers and gates then fall into four bands (the south edge strip with the
 gaps of the B row, the spine, the north strip, and the north edge strip with
@@ -826,9 +827,10 @@ The registers are balanced against a quad pin plus the quad's insertion delay,
 which is the middle of the earliest and latest clock tree paths of the quad's
 slow view at the pin's slew. Delay cells in front of each branch buffer bring
 the mean of its registers to that target, the largest first (clkdlybuf4s50,
-clkdlybuf4s25, clkbuf_2), and stand spread along the way from the trunk to the
-branch buffer, so that no net of the way is longer than 250 um; a branch short
-of cells for that takes clkbuf_8 repeaters among them. A clock gate whose
+clkdlybuf4s25, clkbuf_2). clkbuf_8 repeaters stand evenly along the way from
+the trunk to the branch buffer, so that no net of the way is longer than
+250 um, and each delay cell, which drives weakly, stands beside the cell that
+it drives. A clock gate whose
 registers stay early by more than 80 ps takes delay cells behind it. In
 ``shift``, ``scan_clk`` reaches the fabric mux at the north edge through clkbuf_8
 buffers at most 400 um apart up the gap and the channel between ``u_quad1`` and

@@ -22,6 +22,10 @@ fdf79fc, ECO trial  zrf_top_eco  sign-off      +0.885   0       +0.096  0       
 b9c19df, release    zrf_quad     sign-off      +0.727   0       +0.109  0           0      71.6%   2026-12-26-release-1.1.rst
 b9c19df, release    zrf_top_eco  ECO           +0.812   0       +0.129  0           -      60.0%   2026-12-26-release-1.1.rst
 b9c19df, release    zrf_top_eco  sign-off      +0.857   0       +0.096  0           0      60.7%   2026-12-26-release-1.1.rst
+e401c81, release    zrf_quad     sign-off      +0.746   0       +0.090  0           0      71.2%   2026-12-26-release-1.2.rst
+e401c81, release    zrf_top      sign-off      +0.261   0       +0.090  0           0      60.9%   2026-12-26-release-1.2.rst
+f54cd78, release    zrf_quad     sign-off      +0.730   0       +0.088  0           0      71.2%   2026-12-26-release-1.2.rst
+f54cd78, release    zrf_top      sign-off      -0.403   -0.408  +0.074  0           0      60.8%   2026-12-26-release-1.2.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -32,3 +36,6 @@ The ECO trial row is the first sign-off run of the release 1.1 ECO, with the 1.0
 the old bench and on the names of the new cells (record of release 1.1). The ECO row gives the ECO
 stage's own timing of the 1.1 top; its area is the flow's count without fill, the 1.0 finish stage's
 60.0% with the 387 um2 of the new cells.
+
+The e401c81 rows are the release 1.2 run before the last change of the top's tree, which failed on clock
+slews; the f54cd78 rows are the release 1.2 run, whose top misses setup (record of release 1.2).
