@@ -183,9 +183,14 @@ Not reached, and what was not run
   of the clock report; the quad meets all five rules.
 - ``signoff run --release`` was not run, since the bars allow nothing open. Releases 1.0 and 1.1 were not
   signed off again in this session; their layouts were rebuilt from commit d3c75cc for the tree counts above.
-- The metal-only release change (minor 3, ``make release-trial``) ran with the script of commit 21c219e on
-  the layout of commit 417dc53, not on this one: bit 0 moved with no router violation, the frozen check with
-  base_layers passed (7 of 7), and the ID read 0x5A520103.
+- The metal-only release change (minor 3, ``make release-trial``) passed on the layout of commit 417dc53
+  (script of commit 21c219e): bit 0 moved with no router violation, the frozen check with base_layers passed
+  (7 of 7), and the ID read 0x5A520103. On the layout of this run it fails: bit 0 moved with no router
+  violation, but the router's cure of antennas at the end of the route put a diode (``ANTENNA_237``) where
+  two fill cells stood, so the frozen check found 9 base-layer changes (6 of 7 passed) and the trial stopped
+  before the ID read. A second try with the router told to cure antennas with metal bridges alone added the
+  same diode; that try ran on a rebuild of the layout at 4 threads and was not kept. The change in metal is
+  open for this layout.
 - The flow's extraction gave a net across the channel between two quads 35% less capacitance than
   sign-off's (0.153 against 0.237 pF); the routed repair counts slews against 0.42 ns and repairs with a
   35% margin for that, and 8 pins still came over.

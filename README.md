@@ -60,7 +60,7 @@ A bold figure misses its limit; every such item is on `signoff/pending` with its
 
 ## Status
 
-Release 1.2, commit f54cd78, run recorded in the commit that follows it. Not signed off:
+Release 1.2, commit f54cd78, run recorded in commit 2b9ed4a. Not signed off:
 
 - `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 2.148 ns, within the
   2.2 ns target, and passes every check but the two power goals: the gate copies, short taps and balancing
@@ -78,9 +78,9 @@ Release 1.2, commit f54cd78, run recorded in the commit that follows it. Not sig
   open work of this release.
 - Flat timing and the clock report fail on the same path and pins; the reset check, collar rule, floorplan
   checks, exception assertions and scan shift through all 41 chains pass.
-- The metal-only change of the release (minor 3) was tried on an earlier 1.2 layout (commit 417dc53): bit 0
-  moved with no router violation, the frozen check with base_layers passed, and ID read 0x5A520103. It was
-  not repeated on the layout of f54cd78.
+- The metal-only change of the release (minor 3, `make release-trial`) passed on an earlier 1.2 layout
+  (commit 417dc53: frozen check with base_layers passed, ID read 0x5A520103) but fails on the layout of
+  f54cd78: the router's antenna cure adds a diode where two fill cells stood, so the base layers change.
 
 What changed from release 1.1 (commit d3c75cc):
 
