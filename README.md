@@ -105,9 +105,10 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 14 of 15 steps in a fresh clone of f54cd78, with an empty HOME
-and build folder, in 21.6 minutes at the pinned thread count; the flow check of the top failed on the setup
-miss, which `signoff/pending` did not yet list. @CI@
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 2b9ed4a, with an empty HOME
+and build folder, in 21.0 minutes at the pinned thread count. Its flow check of the top passes because the
+top's setup miss is on `signoff/pending`; on f54cd78, before that row, it passed 14 of 15 in 21.6 minutes.
+The later commits change documents and records alone.
 
 Open, weak or estimated:
 
