@@ -14,3 +14,18 @@ proc hook_net_layers {nets layers} {
 proc hook_net_length {net microns} {
   set_net_routing -max_length $microns $net
 }
+
+# laypnr's router cures antennas at the end of a route with diodes where metal bridges don't serve; a change in
+# metal alone may add none, so the release change routes without the cure and checks antennas itself
+proc hook_release_route {} {
+  return [list -skip_antennas]
+}
+
+# laypnr's repairs weigh cell area against period (1 % of period worth 1.2 % of area far from the target); a
+# level whose core has room sets its own rate in flow(repair_area_per_period), and laypnr then also goes on to
+# rebuild logic on a near miss
+proc hook_open {} {
+  if {[info exists ::flow(repair_area_per_period)]} {
+    set_opt_config -area_per_period $::flow(repair_area_per_period)
+  }
+}
