@@ -16,6 +16,22 @@ foreach {layer adjustment} $flow(route_adjustments) {
 set block [ord::get_db_block]
 set release [expr {($::env(MAJOR) << 8) | $::env(MINOR)}]
 
+# Antenna violations of the base, which the change must not add to. The
+# report lists each violating net on a line of its own.
+proc antenna_nets {file} {
+  set source [open $file]
+  set nets {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      lappend nets $net
+    }
+  }
+  close $source
+  lsort -unique $nets
+}
+check_antennas -report_file $flow(reports)/release_antennas_base.rpt
+set base_antennas [antenna_nets $flow(reports)/release_antennas_base.rpt]
+
 # The tie cell is found as the driver of A2, since the split of the tie nets
 # gives each gate a tie cell of its own under a new name. Its free output has
 # no net and gets one.
@@ -75,7 +91,20 @@ puts "RELEASE: bits [join $changed ,] moved to the other tie output for release 
 global_route -end_incremental
 lassign [split $flow(signal_layers) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $flow(reports)/release_drc.rpt -verbose 1 {*}[flow_hook detail_route]
+  -output_drc $flow(reports)/release_drc.rpt -verbose 1 {*}[flow_hook detail_route] {*}[flow_hook release_route]
+
+# A change in metal alone may add no diode, so the route makes no antenna cure
+# of its own, and the antennas are checked here: a net that breaks the rule
+# after the change and did not before stops it.
+check_antennas -report_file $flow(reports)/release_antennas.rpt
+set added [lmap net [antenna_nets $flow(reports)/release_antennas.rpt] {
+  if {$net in $base_antennas} continue
+  set net
+}]
+puts "RELEASE: [llength $base_antennas] nets broke the antenna rule before the change, [llength $added] more after it"
+if {[llength $added] > 0} {
+  error "RELEASE: the change breaks the antenna rule on [join $added {, }], see $flow(reports)/release_antennas.rpt"
+}
 
 save_stage finish
 write_verilog -remove_cells $flow(fill_cells) [stage_file finish v]
