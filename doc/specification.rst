@@ -816,7 +816,13 @@ gaps of the B row, the spine, the north strip, and the north edge strip with
 the gaps of the A row) and sixteen columns, the gates apart from the
 registers. Each column of a band takes a clkbuf_8 branch buffer at the centre
 of its leaves, which are drawn in the same way, with a clkbuf_8 buffer over
-each group of up to six leaves within 250 um. The branch buffer is fed from the
+each group of up to six leaves within 250 um. A column whose group holds fewer
+than 16 registers joins the nearest group of its band and kind, as long as the
+two together span at most three columns, so that it takes no branch buffer and
+delay cells of its own: the edge strips hold such groups, and branches of two
+to six registers had taken two to five delay cells each. Without the bound on
+the span, one merged branch of the spine drove seven leaves over 1.4 mm at
+1.2 ns of slew. The branch buffer is fed from the
 trunk net whose stretch holds its column, the spine trunk for the two southern
 bands and the north trunk for the others. The tree builder draws only the
 fabric tree, below its mux. The clock
@@ -829,14 +835,24 @@ slow view at the pin's slew. Delay cells in front of each branch buffer bring
 the mean of its registers to that target, the largest first (clkdlybuf4s50,
 clkdlybuf4s25, clkbuf_2). clkbuf_8 repeaters stand evenly along the way from
 the trunk to the branch buffer, so that no net of the way is longer than
-250 um, and each delay cell, which drives weakly, stands beside the cell that
-it drives. A clock gate whose
+350 um, which a clkbuf_8 drives well inside the slew limit, and each delay
+cell, which drives weakly, stands beside the cell that it drives. A clock gate whose
 registers stay early by more than 80 ps takes delay cells behind it. In
 ``shift``, ``scan_clk`` reaches the fabric mux at the north edge through clkbuf_8
 buffers at most 400 um apart up the gap and the channel between ``u_quad1`` and
 ``u_quad2``, and delay cells in front of the mux's ``scan_clk`` input bring the
 fabric registers to the mean arrival of ``core_clk``, from which the port
 budgets count.
+
+After routing, the top's repair rounds judge the registers' clock pins at the
+slow corner against 0.22 ns, which stands for about 130 ps at typical (the
+flow's clock slews at ss ran 1.6 to 1.8 times those at typical), and the other
+pins of the tree against 0.42 ns. A leaf or branch buffer over its bound takes
+the next size up to clkbuf_8, and a clkbuf_8 over
+it shares its pins with a second clkbuf_8 beside it, each at the centre of its
+half of the pins. clkbuf_16 stays on the root, trunk and taps. Each round
+repairs the slews of the data nets before timing, so that the timing repair
+has the last word.
 
 The run record of release 1.2 gives the insertion delays, the cell counts and
 the power of both trees.

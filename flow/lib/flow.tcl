@@ -354,3 +354,149 @@ proc report_stage {stage} {
   close $report
   puts "[string toupper $stage]: [slack_summary]; cells [format %.0f $cells] um2, utilization [format %.1f [expr {100.0 * $cells / $core}]]%"
 }
+
+# Clock drivers with a register's clock pin over flow(eco_clock_pin_slew), or
+# another pin of the tree over flow(eco_slew_limit), as pairs of driver
+# instance and worst slew against its bound. Gates count as registers here, and
+# the SRAMs' clock pins, which have limits of their own, do not.
+proc clock_slew_drivers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    set over 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      set bound [expr {[$inst findITerm CLK] ne "NULL" ? $::flow(eco_clock_pin_slew) : $::flow(eco_slew_limit)}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $bound} {
+        set over 1
+      }
+    }
+    if {$driver ne "" && $over} {
+      lappend found [list $driver $worst]
+    }
+  }
+  return $found
+}
+
+# Each such driver takes the next larger size of its ladder in
+# flow(eco_clock_ladders), and the nets on its pins are routed again. A buffer
+# at the top of its ladder shares its pins with a second one; a clock gate
+# there is reported and left.
+proc repair_clock_slews {} {
+  set changed 0
+  foreach entry [clock_slew_drivers] {
+    lassign $entry inst worst
+    set master [[$inst getMaster] getName]
+    set sizes {}
+    foreach ladder $::flow(eco_clock_ladders) {
+      if {[lsearch -exact $ladder $master] >= 0} {
+        set sizes $ladder
+      }
+    }
+    set at [lsearch -exact $sizes $master]
+    if {$at < 0} {
+      puts [format "ECO: %s (%s) drives clock pins at up to %.3f ns over their bound and has no ladder of sizes" [$inst getName] $master $worst]
+      continue
+    }
+    if {$at == [llength $sizes] - 1} {
+      split_clock_driver $inst
+      puts [format "ECO: %s (%s) drove clock pins at up to %.3f ns, over their bound, and shares its pins with a copy" [$inst getName] $master $worst]
+      incr changed
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+    $inst setDoNotTouch $held
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr changed
+  }
+  puts "ECO: $changed clock drivers take a larger size for the slew at their clock pins"
+}
+
+# A driver of the largest size left over the bound shares its pins with a copy
+# of itself, whose inputs join the same nets (a clock gate's copy takes its
+# enables too, as the tree's own gate copies do): the pins are halved along
+# the longer side of their box, and each driver stands at the centre of its
+# half. The copy takes the driver's name with the suffix _b.
+proc split_clock_driver {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set output ""
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set net [$output getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y $iterm]
+    }
+  }
+  if {[llength $pins] < 2} {
+    return
+  }
+  set xs [lmap pin $pins { lindex $pin 0 }]
+  set ys [lmap pin $pins { lindex $pin 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set pins [lsort -integer -index $axis $pins]
+  set half [expr {[llength $pins] / 2}]
+  set kept [lrange $pins 0 [expr {$half - 1}]]
+  set moved [lrange $pins $half end]
+  set master [$inst getMaster]
+  set twin [odb::dbInst_create $block $master [$inst getName]_b]
+  set twin_net [odb::dbNet_create $block [$net getName]_b]
+  $twin_net setSigType CLOCK
+  foreach iterm $inputs {
+    [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  foreach pin $moved {
+    set iterm [lindex $pin 2]
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $twin_net
+    $load setDoNotTouch $held
+  }
+  foreach {cell part} [list $inst $kept $twin $moved] {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $part { lindex $pin 0 }]] / double([llength $part])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $part { lindex $pin 1 }]] / double([llength $part])}]
+    $cell setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $cell setPlacementStatus PLACED
+  }
+  $twin setDoNotTouch [$inst isDoNotTouch]
+  foreach wired [concat [list $net] [lmap iterm $inputs { $iterm getNet }]] {
+    if {[$wired getWire] ne "NULL" && ![$wired isSpecial]} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+}

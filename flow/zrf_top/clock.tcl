@@ -414,6 +414,60 @@ foreach iterm $sinks {
   dict lappend groups $row,$column,$kind $iterm
 }
 
+# A group of fewer than flow(clock_branch_sinks) registers joins the nearest
+# group of its band and kind, the smaller one where two are as near, as long
+# as the columns of the two together span at most flow(clock_branch_merge)
+# columns besides the first, so that it takes no branch buffer and delay cells
+# of its own. The edge strips hold such groups: in release 1.2 branches of two
+# to six registers took two to five delay cells each.
+set merges 0
+set spans [dict map {key members} $groups {
+  lassign [split $key ,] row column kind
+  list $column $column
+}]
+while 1 {
+  set joined ""
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    if {[llength [dict get $groups $key]] >= $flow(clock_branch_sinks)} {
+      continue
+    }
+    lassign [split $key ,] row column kind
+    lassign [dict get $spans $key] low high
+    set best ""
+    foreach other [lsort -dictionary [dict keys $groups]] {
+      lassign [split $other ,] other_row other_column other_kind
+      lassign [dict get $spans $other] other_low other_high
+      set width [expr {max($high, $other_high) - min($low, $other_low)}]
+      if {$other eq $key || $other_row ne $row || $other_kind ne $kind || $width > $flow(clock_branch_merge)} {
+        continue
+      }
+      set distance [expr {abs($other_column - $column)}]
+      set size [llength [dict get $groups $other]]
+      if {$best eq "" || $distance < $best_distance || ($distance == $best_distance && $size < $best_size)} {
+        set best $other
+        set best_distance $distance
+        set best_size $size
+      }
+    }
+    if {$best ne ""} {
+      set joined [list $key $best]
+      break
+    }
+  }
+  if {$joined eq ""} {
+    break
+  }
+  lassign $joined key best
+  dict set groups $best [concat [dict get $groups $best] [dict get $groups $key]]
+  lassign [dict get $spans $key] low high
+  lassign [dict get $spans $best] other_low other_high
+  dict set spans $best [list [expr {min($low, $other_low)}] [expr {max($high, $other_high)}]]
+  dict unset groups $key
+  dict unset spans $key
+  incr merges
+}
+puts "CTS: $merges small register groups joined a neighbour of their band"
+
 proc trunk_feed {nets x} {
   set feed [lindex $nets 0 1]
   foreach entry $nets {

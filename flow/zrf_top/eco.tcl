@@ -12,30 +12,38 @@ read_hold_modes $flow(dir)/07_eco_routed
 puts "ECO: routed [slack_summary], [static_slew_violations] data nets over the slew limit"
 
 # Rounds of repair on the extracted parasitics, each of which routes the
-# changed nets again. Timing is repaired in every round, since the slew
-# repair and the new routes of a round can cost setup slack. The slew
-# repair, which covers the static nets too, follows the hold repair, whose
-# delay cells can be too weak for the nets into the macros. Another round
-# follows only while nets stay over the limit or setup is missed, and the nets
-# over the limit are routed again within a bound on their length, since a
-# detour is what leaves them over.
+# changed nets again. Another round follows only while nets stay over the slew
+# limit, clock drivers over their bound, or setup is missed.
+# - From the second round on, the data nets that the last round left over the
+#   limit are routed again within a bound on their length before any repair,
+#   since a detour is what leaves them over, and the slew repair would buffer
+#   the detour once more: buffers put into a detour across a quad channel
+#   round after round strung eleven buffers on one path and took it from
+#   +0.17 to -1.4 ns (release 1.2 trials).
+# - Clock drivers whose registers' clock pins come over the bound take the
+#   next larger clock buffer, or share their pins with a second one.
+# - The slew repair covers the static nets too. Timing is repaired after it,
+#   since the slew repair's buffers, put in last, took up to 0.4 ns of setup
+#   slack that the round's timing repair had won (release 1.2 trials).
 for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
   global_route -start_incremental
   if {$round > 1} {
     keep_short [slew_violator_nets] $flow(eco_route_stretch)
   }
-  repair_timing -setup -setup_margin $flow(setup_margin)
-  repair_timing -hold -hold_margin $flow(hold_margin)
+  repair_clock_slews
   repair_static_inputs
+  repair_timing -setup -setup_margin $flow(eco_setup_margin)
+  repair_timing -hold -hold_margin $flow(hold_margin)
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
   extract_corners $flow(dir)/07_eco_repaired
   set over [static_slew_violations]
+  set clock_over [llength [clock_slew_drivers]]
   set setup [expr {min(0.0, [sta::worst_slack_scene [lindex [sta::scenes] 0] max])}]
-  puts "ECO: round $round, $over data nets over the slew limit"
-  if {$over == 0 && $setup >= 0.0} {
+  puts "ECO: round $round, $over data nets over the slew limit, $clock_over clock drivers over the clock pin bound, [slack_summary]"
+  if {$over == 0 && $clock_over == 0 && $setup >= 0.0} {
     break
   }
 }

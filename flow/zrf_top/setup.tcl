@@ -103,6 +103,10 @@ set flow(clock_group_span) 250
 set flow(clock_leaf_span) 250
 set flow(clock_buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_columns) 16
+# a column's group of fewer registers than this joins a neighbour, as long as
+# the two together span at most this many columns besides the first
+set flow(clock_branch_sinks) 16
+set flow(clock_branch_merge) 2
 set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
 set flow(clock_gate_cell) sky130_fd_sc_hd__sdlclkp_4
 set flow(clock_gate_leaves) 3
@@ -114,7 +118,10 @@ set flow(clock_delay_cells) {
   sky130_fd_sc_hd__clkbuf_2 0.18
 }
 set flow(clock_delay_passes) 8
-set flow(clock_branch_reach) 250.0
+# Repeaters on the way to a branch stand at most this far apart: a clkbuf_8
+# drives that much clock wire well inside the slew limit, and each repeater
+# counts against the tree's budget of 900 stages.
+set flow(clock_branch_reach) 350.0
 set flow(clock_branch_repeater) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_gate_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set flow(clock_gate_pad_step) 0.08
@@ -122,10 +129,26 @@ set flow(clock_gate_pad_slew) 0.3
 set flow(clock_gate_pad_limit) 200
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.05
-set flow(eco_rounds) 4
+set flow(eco_rounds) 6
+# The routed repair aims further than the earlier ones, since each round's
+# routes move setup by up to 0.1 ns either way (release 1.2 trials).
+set flow(eco_setup_margin) 0.15
 set flow(eco_route_stretch) 1.5
 set flow(slew_limit) 0.5
 set flow(eco_slew_limit) 0.42
+# The clock pins' bound of 150 ps at typical is judged in the routed repair at
+# the slow corner, where the flow's extraction gave clock slews 1.6 to 1.8 times
+# those at typical on the release 1.2 layout; 0.22 ns there stands for about
+# 130 ps. The drivers of registers over it take the next larger size.
+set flow(eco_clock_pin_slew) 0.22
+# clkbuf_16 serves the root, trunk and taps alone.
+set flow(eco_clock_ladders) {
+  {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+}
+# The core has room (60% of it in cells at the end of release 1.2), so repairs
+# may spend more area for period than by default: 1 % of the period is worth
+# 20 % of a cell's area.
+set flow(repair_area_per_period) 20
 set flow(clock_cluster_size) 20
 set flow(clock_cluster_diameter) 60
 set flow(macro_clock_buffer) sky130_fd_sc_hd__clkbuf_8
