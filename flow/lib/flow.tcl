@@ -412,9 +412,12 @@ proc repair_clock_slews {} {
       continue
     }
     if {$at == [llength $sizes] - 1} {
-      split_clock_driver $inst
-      puts [format "ECO: %s (%s) drove clock pins at up to %.3f ns, over their bound, and shares its pins with a copy" [$inst getName] $master $worst]
-      incr changed
+      if {[split_clock_driver $inst]} {
+        puts [format "ECO: %s (%s) drove clock pins at up to %.3f ns, over their bound, and shares its pins with a copy" [$inst getName] $master $worst]
+        incr changed
+      } else {
+        puts [format "ECO: %s (%s) drives one clock pin at up to %.3f ns, over its bound, at its largest size" [$inst getName] $master $worst]
+      }
       continue
     }
     set held [$inst isDoNotTouch]
@@ -436,7 +439,9 @@ proc repair_clock_slews {} {
 # of itself, whose inputs join the same nets (a clock gate's copy takes its
 # enables too, as the tree's own gate copies do): the pins are halved along
 # the longer side of their box, and each driver stands at the centre of its
-# half. The copy takes the driver's name with the suffix _b.
+# half. The copy takes the driver's name with the suffix _b (_b2 and on where
+# that is taken), and its net that name with _out.
+# A driver of a single pin is left as it is, and the answer is 0.
 proc split_clock_driver {inst} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -461,7 +466,7 @@ proc split_clock_driver {inst} {
     }
   }
   if {[llength $pins] < 2} {
-    return
+    return 0
   }
   set xs [lmap pin $pins { lindex $pin 0 }]
   set ys [lmap pin $pins { lindex $pin 1 }]
@@ -471,8 +476,12 @@ proc split_clock_driver {inst} {
   set kept [lrange $pins 0 [expr {$half - 1}]]
   set moved [lrange $pins $half end]
   set master [$inst getMaster]
-  set twin [odb::dbInst_create $block $master [$inst getName]_b]
-  set twin_net [odb::dbNet_create $block [$net getName]_b]
+  set name [$inst getName]_b
+  for {set serial 2} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {incr serial} {
+    set name [$inst getName]_b$serial
+  }
+  set twin [odb::dbInst_create $block $master $name]
+  set twin_net [odb::dbNet_create $block ${name}_out]
   $twin_net setSigType CLOCK
   foreach iterm $inputs {
     [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -499,4 +508,5 @@ proc split_clock_driver {inst} {
       odb::dbWire_destroy [$wired getWire]
     }
   }
+  return 1
 }
