@@ -809,7 +809,9 @@ quad pins.
 Each clock gate of the top drives leaves over its own registers, drawn as in
 the quad (at most 22 sinks, but with their load bounded at 460 um and their
 half perimeter at 250 um, since the top's leaves reached 156 ps at typical
-under a bound of 500 um), stands at their centre, and is made sdlclkp_4. It drives up to three
+under a bound of 500 um; a leaf whose load is at most 320 um is a clkbuf_4,
+which saved 1.4 mW of the top's power against a bound of 250 um), stands at
+their centre, and is made sdlclkp_4. It drives up to three
 leaves itself, and groups of leaves through clkbuf_8 buffers beyond that. The
 registers and gates then fall into four bands (the south edge strip with the
 gaps of the B row, the spine, the north strip, and the north edge strip with

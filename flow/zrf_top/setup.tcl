@@ -94,7 +94,10 @@ set flow(clock_branch_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_leaf_root) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set flow(clock_small_leaf_buffer) sky130_fd_sc_hd__clkbuf_4
-set flow(clock_small_leaf_load) 250
+# A leaf whose load (half perimeter plus 20 um a sink) is at most this is a
+# clkbuf_4: at 320 against 250 um the top's power fell by 1.4 mW in a trial,
+# and the routed repair sizes up the few leaves that then come over the bound.
+set flow(clock_small_leaf_load) 320
 set flow(clock_leaf_sinks) 22
 set flow(clock_leaf_load) 460
 set flow(clock_sink_load) 20
