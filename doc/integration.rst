@@ -85,8 +85,8 @@ with the supply at all strap ends and nowhere else.
 The static IR drop limit of 3% a rail is shared between the levels of the block, whose drops add. The top
 takes 2.0% and a quad 1.0%. These shares use the whole 3%, so no part of it is left for the chip's grid,
 and the drop of that grid up to the strap ends must be budgeted by the chip on its own. The sign-off runs
-measured 1.30% for the release 1.2 top at 220.8 mW and 0.021% for a quad (run of commit f54cd78), so about
-1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
+measured 1.29% for the release 1.2 top at 218.4 mW and 0.021% for a quad (second release 1.2 run, commit
+65cce83), so about 1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
 
 Clocks
 ------
@@ -121,14 +121,14 @@ delay of each group of sinks (the top's registers, the quads' registers and the 
 ==============================  ============================  =================================  =========================
 path                            from                          to                                 at ss, min / mean / max
 ==============================  ============================  =================================  =========================
-core tree, top registers        ``core_clk`` pin              the top's registers                4.528 / 4.966 / 5.516 ns
-core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.835 / 5.044 / 5.278 ns
+core tree, top registers        ``core_clk`` pin              the top's registers                4.337 / 4.867 / 5.492 ns
+core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.665 / 4.919 / 5.197 ns
 inside the quad                 the quad's ``core_clk`` pin   the quad's registers               2.148 ns (mean)
-fabric tree                     ``fab_clk`` pin               the fabric registers               1.495 ns (mean)
+fabric tree                     ``fab_clk`` pin               the fabric registers               1.733 ns (mean)
 ==============================  ============================  =================================  =========================
 
-The figures are from the release 1.2 run of commit f54cd78 (its clock report and sign-off runs), with the
-mission derates. That run does not sign the top off (README, section Status).
+The figures are from the second release 1.2 run, of commit 65cce83 (its clock report and sign-off runs),
+with the mission derates. That run does not sign the block off (README, section Status).
 
 Resets
 ------
@@ -278,6 +278,6 @@ Estimates
 The kit has only a typical Liberty view of the SRAMs, which sign-off applies at every corner with a 10%
 derate. Every timing figure of a path into or out of a macro is therefore an estimate. These are the
 paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's power
-(220.8 mW in the sign-off run of the release 1.2 top of commit f54cd78, 171.3 mW of it in the SRAMs and
+(218.4 mW in the sign-off run of the release 1.2 top of commit 65cce83, 171.3 mW of it in the SRAMs and
 quads) and the IR
 drop figures above rest on the same view and are estimates too.

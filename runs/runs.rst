@@ -26,6 +26,8 @@ e401c81, release    zrf_quad     sign-off      +0.746   0       +0.090  0       
 e401c81, release    zrf_top      sign-off      +0.261   0       +0.090  0           0      60.9%   2026-12-26-release-1.2.rst
 f54cd78, release    zrf_quad     sign-off      +0.730   0       +0.088  0           0      71.2%   2026-12-26-release-1.2.rst
 f54cd78, release    zrf_top      sign-off      -0.403   -0.408  +0.074  0           0      60.8%   2026-12-26-release-1.2.rst
+65cce83, release    zrf_quad     sign-off      +0.730   0       +0.088  0           0      71.2%   2026-12-26-release-1.2-second-run.rst
+65cce83, release    zrf_top      sign-off      +0.196   0       +0.089  0           0      60.8%   2026-12-26-release-1.2-second-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -39,3 +41,7 @@ stage's own timing of the 1.1 top; its area is the flow's count without fill, th
 
 The e401c81 rows are the release 1.2 run before the last change of the top's tree, which failed on clock
 slews; the f54cd78 rows are the release 1.2 run, whose top misses setup (record of release 1.2).
+
+The 65cce83 rows are the second release 1.2 run, after the changes of the top's layout that its record
+gives; the quad's layout is that of f54cd78. The top passes every check of its own there, and the quad's
+power goals stay open (record of the second release 1.2 run).

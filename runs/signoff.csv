@@ -15,20 +15,20 @@ zrf_quad,wire_length_um,754176
 zrf_top,bench_cycles,1945
 zrf_top,bench_latency_cycles,17
 zrf_top,bench_tracks_per_frame,8
-zrf_top,cell_area_um2,320631
+zrf_top,cell_area_um2,319799
 zrf_top,core_area_um2,5.30054e+06
 zrf_top,die_area_um2,5.41205e+06
 zrf_top,excepted_endpoints,777
 zrf_top,exceptions,24
-zrf_top,hold_slack_ns,0.07423
+zrf_top,hold_slack_ns,0.089339
 zrf_top,max_delays_ns,43.433
 zrf_top,multicycles,5
 zrf_top,period_ns,9.433
-zrf_top,power_mw,220.803
-zrf_top,setup_slack_ns,-0.403301
+zrf_top,power_mw,218.403
+zrf_top,setup_slack_ns,0.196432
 zrf_top,synth_cells,10050
 zrf_top,timed_endpoints,41332
-zrf_top,wire_length_um,3.29174e+06
+zrf_top,wire_length_um,3.18584e+06
 zrf_top_eco,bench_cycles,1945
 zrf_top_eco,bench_latency_cycles,17
 zrf_top_eco,bench_tracks_per_frame,8
