@@ -113,9 +113,8 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 2b9ed4a (the flow of
-the first release 1.2 run), with an empty HOME and build folder, in 21.0 minutes at the pinned thread
-count. Its run on commit 65cce83 is recorded in the commit that follows this one.
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 65cce83, with an empty
+HOME and build folder, in 16.6 minutes (998 s) at the pinned thread count.
 
 Open, weak or estimated:
 
