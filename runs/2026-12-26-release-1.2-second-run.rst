@@ -143,8 +143,8 @@ The quad's tree balances its branches with the sizes of its gates and delay cell
 ss by the placement's estimate. Routed, the small gates and delay cells that the balance picks drive their
 leaves much slower: a delay cell over ten leaves reached 0.91 ns at ss in the quad's own flow and 0.937 ns
 timed flat, and 185 tree pins of each quad are over the top's slew limit of 0.5 ns (the quad's own limit
-is the library's 1.5 ns, which its sign-off passes). Three changes of the quad were tried and none was
-kept:
+is the library's 1.5 ns, which its sign-off passes). Four changes of the quad were tried after this run
+was started, and none was kept:
 
 =============================================  ====================================================================
 quad trial                                     partial sign-off of the quad (slack, clocks, electrical, power,
@@ -158,11 +158,21 @@ the same, with the balance held to 0.13 ns     port skew 0.373 ns (217 registers
 gate copies over six leaves, balance at        0 drivers over, 0 branches early; port skew 0.345 ns (42
 0.13 ns, the rounds, and pads in front of      registers, one branch 0.34 ns late), power 9.805 mW, clock
 each sized-up driver to restore its branch's   2.818 mW
-mean arrival
+mean arrival, sized by their delay at ss
+the same, with each pad timed in place in      every check but the power goals passed: port skew 0.283 ns,
+each size and resized in the next round        latency 1.986 ns, clock pins 139 ps, setup +0.648 ns, hold
+                                               +0.149 ns, power 9.804 mW, clock 2.816 mW; the top laid out
+                                               over it read setup +0.252 ns and power 218.11 mW with the quads,
+                                               but 2 data pins at up to 0.567 ns (the routed repair's last
+                                               round left one net over its bound)
 =============================================  ====================================================================
 
-Each made the gated branches faster than the balance had left them, and the quad's port skew limit of
-0.3 ns failed; the last came nearest. The failure of the clock report stays open with this record.
+The first three made the gated branches faster than the balance had left them, and the quad's port skew
+limit of 0.3 ns failed. The fourth cured the quad, at 0.13 mW more power a quad, but its top missed the
+data slew in the one layout that time allowed, so no third release run was made and the failure of the
+clock report stays open with this record. The fourth change is kept as a patch against commit 65cce83,
+``runs/2026-12-26-quad-clock-pads.patch`` (``git apply`` in the repository's root); the trial's quad was
+laid out at 6 threads, as the flow pins.
 
 Release change in metal
 -----------------------

@@ -80,7 +80,10 @@ Release 1.2, commit 65cce83, run recorded in the commit after it. Not signed off
   limit of 0.5 ns, 740 tree pins inside the quads reach up to 0.937 ns at ss (the small gates and delay
   cells that balance the quad's branches, over their leaves). The first release 1.2 run failed the same
   rows, which its record left out. Three changes of the quad's tree that cured the slews each broke the
-  quad's port skew limit of 0.3 ns (0.345 to 0.392 ns) and were not kept (second release 1.2 record).
+  quad's port skew limit of 0.3 ns (0.345 to 0.392 ns); a fourth, with delay pads timed in place in front
+  of each driver that the routed repair sized up, passed every check of the quad but its power goals
+  (9.804 mW), but the one top laid out over it left 2 data pins at up to 0.567 ns, so it was not released.
+  It is kept as a patch (second release 1.2 record).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
   layout: bit 0 moved, no antenna violation added, the frozen check with base layers passed and the ID read
