@@ -759,8 +759,9 @@ the core, because one root over all the taps (724 um) made the tree 0.28 ns
 slower.
 
 A gate stands at the centre of its leaves. It is copied so that each copy
-drives at most twelve leaves within 350 um, because one gate over a whole
-mask store is too slow for the budget. The copies share the gate's enable and test
+drives at most six leaves within 350 um, because one gate over a whole
+mask store is too slow for the budget, and copies over twelve leaves reached
+0.8 ns of slew at ss once routed. The copies share the gate's enable and test
 enable, and the equivalence check of the quad proves them. The 674 registers
 without a gate hang from delay cells that stand in for the gate, so that they
 arrive with the gated registers.
@@ -777,7 +778,30 @@ sized to bring the mean arrival of their registers nearest the quad's mean. A
 branch that stays early by more than 80 ps takes further delay cells, each
 sized to bring it nearest the mean. A gated branch takes them behind its gate,
 where they switch only while the gate is open, and a branch without a gate in
-front of its delay cell.
+front of its delay cell. The sizes keep each output within 0.13 ns at ss by
+the placement's estimate.
+
+Routed clock nets came out up to three times as slow as that estimate: in the
+first release 1.2 run a delay cell over ten leaves reached 0.91 ns at ss, and
+185 tree pins of each quad were over the top's slew limit of 0.5 ns once timed
+flat. After routing, up to five rounds of repair therefore hold the registers'
+and gates' clock pins at ss to 0.25 ns (about 145 ps at typical) and the other
+pins of the tree to 0.42 ns. A driver over its bound takes the next size of
+its kind (clkbuf up to _8, sdlclkp up to _4, clkdlybuf4 up to _2), and one
+that is already the largest shares its pins with a copy of itself beside it,
+whose inputs join the same nets (a gate's copy takes its enable and test
+enable). The nets that a gate or a clock buffer or delay cell drives count as
+clock nets here, marked as such or not, since synthesis leaves the gates'
+outputs unmarked and a repair that skipped them left 160 pins of each quad at
+0.64 ns once timed flat. A faster driver brings its registers early, so each
+driver so changed, and each gate and balancing delay cell from the start, is
+kept to the mean arrival of all the quad's registers before the rounds: a pad
+in front of it (clkbuf_2 or clkdlybuf4s15, s25 or s50, each timed in place)
+brings its registers to within 0.14 ns of that mean where they come early,
+and the next round resizes the pad if they moved past. Without the pads the
+quad's port skew came to 0.35 to 0.39 ns against its limit of 0.3 ns, and
+with pads that restored each branch's own earlier arrival, which a slow
+routed net had made late, to 0.34 ns.
 
 Top tree
 ~~~~~~~~
@@ -849,12 +873,20 @@ budgets count.
 After routing, the top's repair rounds judge the registers' clock pins at the
 slow corner against 0.22 ns, which stands for about 130 ps at typical (the
 flow's clock slews at ss ran 1.6 to 1.8 times those at typical), and the other
-pins of the tree against 0.42 ns. A leaf or branch buffer over its bound takes
-the next size up to clkbuf_8, and a clkbuf_8 over
+pins of the tree against 0.42 ns. A branch delay cell over its bound takes its
+stronger twin (clkdlybuf4s25_2 or s50_2), and a leaf or branch buffer the next
+size up to clkbuf_8, and a clkbuf_8 over
 it shares its pins with a second clkbuf_8 beside it, each at the centre of its
 half of the pins. clkbuf_16 stays on the root, trunk and taps. Each round
 repairs the slews of the data nets before timing, so that the timing repair
-has the last word.
+has the last word. From the second round on, the data nets that the round
+before left over the limit are first routed again within 1.5 times their
+span, since buffering the same detour across a quad channel round after
+round strung up to 14 buffers on one path. The rounds end when one leaves no
+net over, at most ten: a net between the south strip and a buffer inside the
+middle channel, whose vertical tracks the climb of the trunk shares, went
+round through the next channel (1.8 mm for a span of 310 um) and took seven
+rounds to clear.
 
 The run record of release 1.2 gives the insertion delays, the cell counts and
 the power of both trees.

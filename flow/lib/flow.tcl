@@ -355,6 +355,17 @@ proc report_stage {stage} {
   puts "[string toupper $stage]: [slack_summary]; cells [format %.0f $cells] um2, utilization [format %.1f [expr {100.0 * $cells / $core}]]%"
 }
 
+# A net that a clock buffer, delay cell or gate drives is a clock net, whether
+# or not it is marked as one: synthesis leaves the gates' own outputs unmarked.
+proc clock_cell_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__(clkbuf|clkdlybuf|clkinv|sdlclkp|dlclkp)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock drivers with a register's clock pin over flow(eco_clock_pin_slew), or
 # another pin of the tree over flow(eco_slew_limit), as pairs of driver
 # instance and worst slew against its bound. Gates count as registers here, and
@@ -362,7 +373,7 @@ proc report_stage {stage} {
 proc clock_slew_drivers {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" && ![clock_cell_driven $net]} {
       continue
     }
     set driver ""
@@ -400,6 +411,7 @@ proc repair_clock_slews {} {
   foreach entry [clock_slew_drivers] {
     lassign $entry inst worst
     set master [[$inst getMaster] getName]
+    keep_clock_arrival $inst
     set sizes {}
     foreach ladder $::flow(eco_clock_ladders) {
       if {[lsearch -exact $ladder $master] >= 0} {
@@ -510,3 +522,174 @@ proc split_clock_driver {inst} {
   }
   return 1
 }
+
+# Where a level sets flow(eco_clock_keep_arrival), each clock driver that the
+# routed repair sizes up or copies keeps the mean arrival that its registers
+# had before, since the faster edge brings them early: pads in front of the
+# driver (and of its copies) bring them back in the next rounds.
+set ::clock_kept {}
+proc clock_registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output [$other getNet]
+      }
+    }
+    if {[regexp {__(clkbuf|clkdlybuf|sdlclkp)} [[$inst getMaster] getName]] && $output ne ""} {
+      lappend found {*}[clock_registers_below $output]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc clock_mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  expr {$sum / max(1, [llength $iterms])}
+}
+proc keep_clock_arrival {inst} {
+  if {![info exists ::flow(eco_clock_keep_arrival)] || [dict exists $::clock_kept [$inst getName]]} {
+    return
+  }
+  set registers [clock_registers_below [clock_output_net $inst]]
+  if {[llength $registers] == 0} {
+    return
+  }
+  if {$::flow(eco_clock_keep_arrival) eq "mean"} {
+    dict set ::clock_kept [$inst getName] [clock_target_arrival]
+  } else {
+    dict set ::clock_kept [$inst getName] [clock_mean_arrival $registers]
+  }
+}
+
+# With flow(eco_clock_keep_arrival) set to "mean", a kept driver's registers
+# go to the mean arrival of all registers below the clock port
+# flow(eco_clock_port), taken once before the first change, rather than back
+# to where they were: where a routed net was slow, they were late before the
+# repair, and a pad that put them back kept that error (0.34 ns of port skew
+# in a release 1.2 trial). The drivers named by flow(eco_clock_balance_cells),
+# patterns of instance or cell names, are kept from the start, so that their
+# registers take a pad where they come early without a repair.
+set ::clock_target ""
+proc clock_target_arrival {} {
+  if {$::clock_target eq ""} {
+    set port [[ord::get_db_block] findBTerm $::flow(eco_clock_port)]
+    set ::clock_target [clock_mean_arrival [clock_registers_below [$port getNet]]]
+    puts "ECO: clock registers' mean arrival [format %.3f $::clock_target] ns, the target of the pads"
+  }
+  return $::clock_target
+}
+proc keep_clock_balance {} {
+  if {![info exists ::flow(eco_clock_balance_cells)]} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    foreach pattern $::flow(eco_clock_balance_cells) {
+      if {[string match $pattern $name] || [string match $pattern $master]} {
+        keep_clock_arrival $inst
+        break
+      }
+    }
+  }
+  puts "ECO: [dict size $::clock_kept] clock drivers kept to their registers' arrival"
+}
+
+# A kept driver, or a copy of it, whose registers come earlier than they were
+# by more than the smallest pad's delay takes a pad in front of its clock
+# input, the one of flow(eco_clock_pads) whose delay at ss is nearest to what
+# is missing. Gives the count of pads; with insert 0 it only counts them.
+proc clock_pads_wanted {} {
+  pad_kept_clock_drivers 0
+}
+proc pad_kept_clock_drivers {{insert 1}} {
+  set block [ord::get_db_block]
+  set masters [lmap {master delay} $::flow(eco_clock_pads) { set master }]
+  set smallest [lindex $::flow(eco_clock_pads) end]
+  set count 0
+  dict for {name target} $::clock_kept {
+    foreach inst [$block getInsts] {
+      set cell [$inst getName]
+      if {$cell ne $name && ![string match ${name}_b* $cell]} {
+        continue
+      }
+      set registers [clock_registers_below [clock_output_net $inst]]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+      set pad ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_delay_keep_* [[$iterm getInst] getName]]} {
+          set pad [$iterm getInst]
+        }
+      }
+      set error [expr {$target - [clock_mean_arrival $registers]}]
+      if {abs($error) < 0.75 * $smallest || ($error < 0 && $pad eq "")} {
+        continue
+      }
+      incr count
+      if {!$insert} {
+        continue
+      }
+      if {$pad eq ""} {
+        set feed [$input getNet]
+        set pad_name clock_delay_keep_[incr ::clock_pad_serial]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters end]] $pad_name]
+        set inner [odb::dbNet_create $block ${pad_name}_out]
+        $inner setSigType CLOCK
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $input disconnect
+        $input connect $inner
+        $inst setDoNotTouch $held
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $inner
+        lassign [$input getAvgXY] found x y
+        $pad setLocation [expr {round($x)}] [expr {round($y)}]
+        $pad setPlacementStatus PLACED
+        if {[$feed getWire] ne "NULL"} {
+          odb::dbWire_destroy [$feed getWire]
+        }
+      }
+      # each size of pad is timed in place, and the one nearest the target kept
+      set best ""
+      $pad setDoNotTouch 0
+      foreach master $masters {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        set miss [expr {abs($target - [clock_mean_arrival $registers])}]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $master
+          set best_miss $miss
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster $best]
+      $pad setDoNotTouch 1
+      puts [format "ECO: %s had its registers %.3f ns from where they were, and takes %s in front (%.3f ns off)" \
+        $cell [expr {-$error}] $best $best_miss]
+    }
+  }
+  return $count
+}
+set ::clock_pad_serial 0

@@ -46,7 +46,9 @@ set flow(clock_delay_cell) sky130_fd_sc_hd__clkbuf_2
 set flow(clock_leaf_sinks) 22
 set flow(clock_leaf_load) 540
 set flow(clock_sink_load) 20
-set flow(clock_gate_leaves) 12
+# a gate copy drives at most six leaves (twelve in the first release 1.2 run, whose gates' outputs reached
+# 0.8 ns of slew at ss once routed)
+set flow(clock_gate_leaves) 6
 set flow(clock_gate_span) 350
 set flow(clock_tap_loads) 10
 set flow(clock_tap_span) 450
@@ -62,7 +64,37 @@ set flow(clock_free_pad_sizes) {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdl
 set flow(clock_pad_step) 0.08
 set flow(clock_pad_gain) 0.02
 set flow(clock_pad_limit) 60
-set flow(clock_gate_slew) 0.3
+# the balance keeps each output within this slew at ss by the placement's estimate, which routed nets
+# have exceeded about threefold
+set flow(clock_gate_slew) 0.13
+# After routing, registers' and gates' clock pins are held at the slow corner
+# to 0.25 ns, which stands for about 145 ps at typical (the quad's leaves came
+# to 139 ps at typical with 0.243 ns at ss in release 1.2), and the other pins
+# of the tree to 0.42 ns, under the top's slew limit of 0.5 ns. Drivers over
+# it climb these ladders; clkbuf_16 stays on the taps.
+set flow(eco_clock_pin_slew) 0.25
+set flow(eco_slew_limit) 0.42
+set flow(eco_clock_rounds) 5
+# A driver that the rounds change, and every gate and balancing delay cell, is
+# kept to the mean arrival of the registers below core_clk before the rounds:
+# a pad of this list, timed in place, brings its registers back to it where
+# they come early.
+set flow(eco_clock_keep_arrival) mean
+set flow(eco_clock_port) core_clk
+set flow(eco_clock_balance_cells) {sky130_fd_sc_hd__sdlclkp_* clock_delay_*}
+set flow(eco_clock_pads) {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.8
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.5
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.3
+  sky130_fd_sc_hd__clkbuf_2 0.18
+}
+set flow(eco_clock_ladders) {
+  {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+}
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.1
 

@@ -132,7 +132,10 @@ set flow(clock_gate_pad_slew) 0.3
 set flow(clock_gate_pad_limit) 200
 set flow(setup_margin) 0.05
 set flow(hold_margin) 0.05
-set flow(eco_rounds) 6
+# The routed repair stops when a round leaves no net over its bound; a detour
+# through the middle channel took seven rounds to clear in a release 1.2 trial
+# (one net left over after six).
+set flow(eco_rounds) 10
 # The routed repair aims further than the earlier ones, since each round's
 # routes move setup by up to 0.1 ns either way (release 1.2 trials).
 set flow(eco_setup_margin) 0.15
@@ -144,9 +147,12 @@ set flow(eco_slew_limit) 0.42
 # those at typical on the release 1.2 layout; 0.22 ns there stands for about
 # 130 ps. The drivers of registers over it take the next larger size.
 set flow(eco_clock_pin_slew) 0.22
-# clkbuf_16 serves the root, trunk and taps alone.
+# clkbuf_16 serves the root, trunk and taps alone. A branch delay cell over
+# the bound takes its stronger twin.
 set flow(eco_clock_ladders) {
   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
 }
 # The core has room (60% of it in cells at the end of release 1.2), so repairs
 # may spend more area for period than by default: 1 % of the period is worth
