@@ -28,6 +28,8 @@ f54cd78, release    zrf_quad     sign-off      +0.730   0       +0.088  0       
 f54cd78, release    zrf_top      sign-off      -0.403   -0.408  +0.074  0           0      60.8%   2026-12-26-release-1.2.rst
 65cce83, release    zrf_quad     sign-off      +0.730   0       +0.088  0           0      71.2%   2026-12-26-release-1.2-second-run.rst
 65cce83, release    zrf_top      sign-off      +0.196   0       +0.089  0           0      60.8%   2026-12-26-release-1.2-second-run.rst
+a1290aa, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-26-release-1.2-third-run.rst
+a1290aa, release    zrf_top      sign-off      +0.294   0       +0.081  0           0      60.8%   2026-12-26-release-1.2-third-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -45,3 +47,7 @@ slews; the f54cd78 rows are the release 1.2 run, whose top misses setup (record 
 The 65cce83 rows are the second release 1.2 run, after the changes of the top's layout that its record
 gives; the quad's layout is that of f54cd78. The top passes every check of its own there, and the quad's
 power goals stay open (record of the second release 1.2 run).
+
+The a1290aa rows are the third release 1.2 run, after the quad's routed repair took in the gates' outputs
+and padded early branches to the quad's mean arrival, and the top's routed repair ran to seven rounds.
+Every project check passes there; the quad's power goals stay open (record of the third release 1.2 run).

@@ -19,36 +19,38 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 ## Targets and results
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
-from the floorplan. It is not signed off (section Status). Every figure below comes from the second
-release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 65cce83 with the
-locked files beside it (record [runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst)),
+from the floorplan. It is not signed off (section Status). Every figure below comes from the third
+release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit a1290aa with the
+locked files beside it (record [runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst)),
 unless the row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml
 --record` and `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its
 `scripts/flat_timing` and `scripts/clock_report` on the netlists and parasitics of those runs. The first
-release 1.2 run (commit f54cd78) is recorded in [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst).
+and second release 1.2 runs (commits f54cd78 and 65cce83) are recorded in
+[runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst) and
+[runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, quad | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, the power goals open | quad run |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed; levels open, since the quad is open | top run |
 | release bars | `signoff run --release` passes | not run, since items are open | - |
-| quad clock latency | at most 2.2 ns (1.1: 2.458) | 2.148 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.884 ns; top registers 4.337 / 4.867 / 5.492 ns at ss | top run (goal), clock report |
+| quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.601 ns; top registers 4.003 / 4.649 / 5.135 ns at ss | top run (goal), clock report |
 | core tree stages, with delay cells | at most 900 (1.1: 1,078) | 841 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement | none | none at either level | clock report, rules 1, 3, 4 |
-| clock-pin slew at typical | 150 ps | quad 139 ps, top 140 ps | clock report, rule 5; quad run, top run |
-| slew of the clock trees timed flat | 0.5 ns (the top's limit) | **0.937 ns at ss**, 740 pins, all inside the quads (quad's own limit 1.5 ns, passed) | clock report |
-| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.730 ns | quad run |
-| hold, quad | 0.05 ns uncertainty, every corner | +0.088 ns (ff) | quad run |
-| core clock, top | as above | setup +0.196 ns | top run |
-| hold, top | as above | +0.089 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.158 ns (func and bist at ss), hold +0.088 ns (ff) | flat timing |
+| clock-pin slew at typical | 150 ps | quad 139 ps, top 132 ps | clock report, rule 5; quad run, top run |
+| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.425 ns at ss, no pin over | clock report |
+| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.696 ns | quad run |
+| hold, quad | 0.05 ns uncertainty, every corner | +0.147 ns (ff) | quad run |
+| core clock, top | as above | setup +0.294 ns | top run |
+| hold, top | as above | +0.081 ns (ff) | top run |
+| flat timing across both levels | no negative slack | setup +0.291 ns (func and bist at ss), hold +0.081 ns (ff) | flat timing |
 | data slew | 0.5 ns | no pin over | top run, quad run |
-| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.671 mW, clock 2.675 mW** | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 218.40 mW, clock 13.99 mW (171.3 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.799 mW, clock 2.817 mW** | quad run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 218.88 mW, clock 14.28 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
-| quad starting utilization | 64% | 64% at floorplan, 71.2% final | quad flow, quad run |
+| quad starting utilization | 64% | 64% at floorplan, 71.7% final | quad flow, quad run |
 | top starting utilization | 58% | 58.0% at floorplan, 60.8% final | top flow, top run |
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.412 mm2; quad 263,424 um2 | top run, quad run (goals) |
 | channels between quads | at most 40 um | 39.10 um | floorplan checks |
@@ -56,34 +58,30 @@ release 1.2 run (commit f54cd78) is recorded in [runs/2026-12-26-release-1.2.rst
 | scan chains | at most 700 flops, one domain | all 41 flush | floorplan checks, scan shift |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | quad run, top run |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 20 of 20; top 26 of 30, 18 of 20 | quad run, top run |
-| cells | about 110,000 in all | quad 13,711 synthesized, top 10,050 with quads and SRAMs as boxes (64,831 in all) | quad run, top run |
+| cells | about 110,000 in all | quad 13,711 synthesized, top 9,943 with quads and SRAMs as boxes (64,724 in all) | quad run, top run |
 | release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103 | `make release-trial` on this run's layout |
 
 A bold figure misses its limit. The quad's power goals are on `signoff/pending` with their figures and
-cause; the clock report's slew rows are a listed miss (section Status).
+cause (section Status).
 
 ## Status
 
-Release 1.2, commit 65cce83, run recorded in the commit after it. Not signed off:
+Release 1.2, commit a1290aa, run recorded in the commit after it. Not signed off:
 
-- `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 2.148 ns, within the
+- `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 1.942 ns, within the
   2.2 ns target, and passes every check but the two power goals: the gate copies, short taps and balancing
-  delay cells that the latency needs switch on every clock. Nine trees were laid out (first release 1.2
-  record); the one under 1.1's clock power (2.486 mW) left 33 clock pins over 150 ps and 0.88 ns of skew,
-  and the one without copies (2.538 mW) reached 2.69 ns. The goals stay pending with the best figure of a
-  tree that passes the other bars (2.675 mW).
-- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.196 ns and hold +0.089 ns in
-  every mode, no slew miss, clock pins at 140 ps, latency 4.884 ns, 841 core tree stages, and power
-  218.40 mW (clock 13.99 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
+  delay cells that the latency needs switch on every clock, and the routed repair that holds every tree
+  pin within the top's slew limit when timed flat adds 0.14 mW of clock power against the second run.
+  Nine trees were laid out for the first release 1.2 record and eight variants of the routed repair since;
+  the one tree under 1.1's clock power (2.486 mW) left 33 clock pins over 150 ps and 0.88 ns of skew. The
+  goals stay pending with the best figure of a tree that passes the other bars of this run (2.817 mW).
+- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.294 ns and hold +0.081 ns in
+  every mode, no slew miss, clock pins at 132 ps, latency 4.601 ns, 841 core tree stages, and power
+  218.88 mW (clock 14.28 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
   the quad is.
-- Flat timing passes in every mode at ss and ff. The clock report fails: timed flat against the top's slew
-  limit of 0.5 ns, 740 tree pins inside the quads reach up to 0.937 ns at ss (the small gates and delay
-  cells that balance the quad's branches, over their leaves). The first release 1.2 run failed the same
-  rows, which its record left out. Three changes of the quad's tree that cured the slews each broke the
-  quad's port skew limit of 0.3 ns (0.345 to 0.392 ns); a fourth, with delay pads timed in place in front
-  of each driver that the routed repair sized up, passed every check of the quad but its power goals
-  (9.804 mW), but the one top laid out over it left 2 data pins at up to 0.567 ns, so it was not released.
-  It is kept as a patch (second release 1.2 record).
+- Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
+  typical: the worst tree pin timed flat is 0.425 ns at ss against the top's 0.5 ns (0.937 ns in the
+  second run, before the quad's routed repair took in the gates' outputs).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
   layout: bit 0 moved, no antenna violation added, the frozen check with base layers passed and the ID read
@@ -102,7 +100,8 @@ What changed from release 1.1 (commit d3c75cc):
 - The equivalence check compares registers one to one and takes copies of a clock gate for the gate.
 - The top's routed repair sizes clock drivers up to clkbuf_8, or copies them, where their clock pins come
   over the bound, re-routes the data nets that a round left over the slew limit before it repairs, and
-  repairs timing after slews. The release change in metal routes without the router's antenna cure and
+  repairs timing after slews. The quad's routed repair sizes or copies the clock drivers, gates included,
+  whose pins come over their bound, and pads early branches back to the quad's mean arrival. The release change in metal routes without the router's antenna cure and
   stops on any antenna violation that it adds.
 - The interface document gives the bridge's latency from an AHB address phase to the core access and back,
   measured by `tests/bridge_latency/run`, whose summary fails on any figure that the runs contradict (seen
@@ -121,14 +120,16 @@ HOME and build folder, in 16.6 minutes (998 s) at the pinned thread count.
 
 Open, weak or estimated:
 
-- The quad's power goals and the clock report's slew rows of the quads' trees, as above.
+- The quad's power goals, as above.
 - The top's routed repair counts data slews against 0.42 ns, under the 0.5 ns limit: nets that detour
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
-  The repair now re-routes those nets within a length bound before it repairs; the margin rests on the
-  trials of this release alone.
-- The top's register skew is 1.155 ns at ss (4.337 to 5.492 ns), against 0.481 ns in release 1.1; its
-  port registers keep to 0.458 ns of their mean, under the 0.5 ns limit with little to spare.
+  The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
+  (seven rounds in this run). A net from the south strip into the middle channel, which the trunk's climb
+  shares, still detoured 1.8 mm in trials that stopped after six rounds; the margin and the round count
+  rest on the trials of this release alone.
+- The top's register skew is 1.132 ns at ss (4.003 to 5.135 ns), against 0.481 ns in release 1.1; its
+  port registers keep to 0.483 ns of their mean, under the 0.5 ns limit with little to spare.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
