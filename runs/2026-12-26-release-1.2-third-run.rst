@@ -18,8 +18,10 @@ in a fresh clone of commit a1290aa with the locked files beside it, at 6 threads
 
 Every project check passes, the clock report's flat slew rows included. The quad reads OPEN on its two
 power goals alone, and the top on its levels check alone, because the quad is open. ``signoff run
---release`` was not run, since the release bars allow nothing open. The figures below are from this run
-unless a row names another.
+--release`` then ran on both levels in the same build, each with its own output folder: SIGNOFF FAIL at the
+quad (28 passed; failed: goals, the two power goals, since the bars allow nothing open; record 15 of 15
+passed) and SIGNOFF FAIL at the top (30 passed; failed: levels, since the quad's release run failed;
+goals 6 of 6 and record 19 of 19 passed). The figures below are from this run unless a row names another.
 
 What changed
 ------------
@@ -165,7 +167,7 @@ Not reached, and what was not run
   top's levels check is OPEN too.
 - The top's register skew (1.078 ns in sign-off) is larger than release 1.1's 0.481 ns, as in the
   earlier runs: the top's leaves are balanced against the quads' insertion, not among themselves.
-- ``signoff run --release`` was not run at either level, since the bars allow nothing open.
+- ``signoff run --release`` fails at the quad on its power goals, and at the top on its levels check.
 - Releases 1.0 and 1.1 were not signed off again in this session.
 
 Commands
@@ -176,6 +178,8 @@ Commands
    git clone /work/main r8 && ln -s BUILD r8/build && cd r8
    make signoff SIGNOFF_ARGS=--record
    make release-trial
+   signoff run signoff/zrf_quad.toml --release --out build/release_check/zrf_quad -j 6
+   signoff run signoff/zrf_top.toml --release --out build/release_check/zrf_top -j 6
    make image DESIGN=zrf_top; make image DESIGN=zrf_quad      # pictures, reduced with convert -resize
    scripts/clock_picture.py build/zrf_top/08_finish.def runs/zrf_top_clock.png --width 700 \
      --lef build/zrf_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \

@@ -33,7 +33,7 @@ and second release 1.2 runs (commits f54cd78 and 65cce83) are recorded in
 |---|---|---|---|
 | sign-off, quad | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, the power goals open | quad run |
 | sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed; levels open, since the quad is open | top run |
-| release bars | `signoff run --release` passes | not run, since items are open | - |
+| release bars | `signoff run --release` passes | **SIGNOFF FAIL** at the quad (goals: the power goals) and at the top (levels: the quad) | `--release` runs on this run's build |
 | quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
 | top clock latency | at most 5.5 ns (1.1: 7.33) | 4.601 ns; top registers 4.003 / 4.649 / 5.135 ns at ss | top run (goal), clock report |
 | core tree stages, with delay cells | at most 900 (1.1: 1,078) | 841 | clock report, rule 2 |
@@ -79,6 +79,8 @@ Release 1.2, commit a1290aa, run recorded in the commit after it. Not signed off
   every mode, no slew miss, clock pins at 132 ps, latency 4.601 ns, 841 core tree stages, and power
   218.88 mW (clock 14.28 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
   the quad is.
+- `signoff run --release`, run on both levels of this build after it, reads SIGNOFF FAIL at the quad on its
+  power goals and at the top on its levels check; every other check of both passed there.
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
   typical: the worst tree pin timed flat is 0.425 ns at ss against the top's 0.5 ns (0.937 ns in the
   second run, before the quad's routed repair took in the gates' outputs).
