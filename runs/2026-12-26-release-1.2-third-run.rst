@@ -26,6 +26,9 @@ goals 6 of 6 and record 19 of 19 passed). The figures below are from this run un
 What changed
 ------------
 
+The quad's change starts from the fourth attempt of the second record, kept there as the patch
+``runs/2026-12-26-quad-clock-pads.patch``, which is now in the flow with the first two points below.
+
 - The quad's routed repair (its ECO stage) treats every net that a clock gate, clock buffer or clock delay
   cell drives as a clock net, whether or not it is marked as one. Synthesis leaves the gates' outputs
   unmarked, and the repair of the fourth attempt of the second record skipped them: its quad passed its own
