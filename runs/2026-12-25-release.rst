@@ -64,7 +64,7 @@ die                             263,424 um2           5,412,050 um2
 synthesized cells               13,582                9,940 (64,221 in all)
 lines and branches covered      100%, 100%            99.3%, 98.9%
 mutants, all and control        29 of 30, 18 of 20    27 of 30, 18 of 20
-bench                           8 tracks a frame, latency 17 cycles, 1,945 cycles
+bench workload                  -                     8 tracks a frame, latency 17 cycles, 1,945 cycles
 ==============================  ====================  ====================
 
 Top against flat timing
@@ -73,16 +73,16 @@ Top against flat timing
 The top's own sign-off times each quad by its Liberty view. Flat timing reads both levels' final
 netlists and sign-off parasitics, the four quads with ``read_spef -path``. Slack in ns:
 
-======  ======  =======================  =======================
-mode    corner  top, quad Liberty        flat
-======  ======  =======================  =======================
-func    ss      setup +1.084, hold +0.263  setup +0.976, hold +0.265
-func    ff      setup +3.619, hold +0.127  setup +3.620, hold +0.109
-bist    ss      setup +1.084, hold +0.263  setup +0.976, hold +0.265
-bist    ff      setup +3.619, hold +0.096  setup +3.620, hold +0.096
-shift   ss      setup +18.300, hold +0.370 setup +18.301, hold +0.370
-shift   ff      setup +18.949, hold +0.096 setup +18.948, hold +0.096
-======  ======  =======================  =======================
+======  ======  ===========================  ===========================
+mode    corner  top, quad Liberty            flat
+======  ======  ===========================  ===========================
+func    ss      setup +1.084, hold +0.263    setup +0.976, hold +0.265
+func    ff      setup +3.619, hold +0.127    setup +3.620, hold +0.109
+bist    ss      setup +1.084, hold +0.263    setup +0.976, hold +0.265
+bist    ff      setup +3.619, hold +0.096    setup +3.620, hold +0.096
+shift   ss      setup +18.300, hold +0.370   setup +18.301, hold +0.370
+shift   ff      setup +18.949, hold +0.096   setup +18.948, hold +0.096
+======  ======  ===========================  ===========================
 
 The abstract reads 0.108 ns more setup slack at ss than flat timing, and 0.018 ns more hold in func at
 ff, so a chip that times the block by its views should keep that much in hand. The flat worst setup path

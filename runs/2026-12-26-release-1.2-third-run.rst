@@ -91,39 +91,39 @@ Release 1.1 against 1.2
 The 1.1 column is from the release 1.1 record and the clock tree record. Insertion is the late arrival at
 ss with the mission derates, from the core_clk pin.
 
-====================================  ========================  ========================  ========================
-figure                                release 1.1               1.2, second run (65cce83)  1.2, this run (a1290aa)
-====================================  ========================  ========================  ========================
-quad clock_latency_ns                 2.458                     2.148                     1.942
-quad insertion at ss in flat timing   not recorded              4.665 / 4.919 / 5.197     4.525 / 4.692 / 4.885
+====================================  ========================  ============================  ========================
+figure                                release 1.1               1.2, second run (65cce83)      1.2, this run (a1290aa)
+====================================  ========================  ============================  ========================
+quad clock_latency_ns                 2.458                     2.148                         1.942
+quad insertion at ss in flat timing   not recorded              4.665 / 4.919 / 5.197         4.525 / 4.692 / 4.885
 (min / mean / max)
-quad skew (sign-off)                  0.123 ns                  0.413 ns                  0.298 ns
-quad port skew                        not recorded              not recorded              0.163 ns
-quad clock-pin slew, typical          121 ps                    139 ps                    138 ps
-quad clock power, power               2.514, 9.505 mW           2.675, 9.671 mW           2.817, 9.799 mW
-quad setup, hold                      +0.727, +0.109 ns         +0.730, +0.088 ns         +0.696, +0.147 ns
-quad tree stages                      not recorded              not recorded              278 (5 delay cells,
-                                                                                          36 named)
-quad cell area, utilization           not recorded              175,647 um2, 71.2%        177,012 um2, 71.7%
-top clock_latency_ns                  7.33                      4.884                     4.601
-top registers at ss                   6.66 / 6.905 / 7.15       4.337 / 4.867 / 5.492     4.003 / 4.649 / 5.135
+quad skew (sign-off)                  0.123 ns                  0.413 ns                      0.298 ns
+quad port skew                        not recorded              not recorded                  0.163 ns
+quad clock-pin slew, typical          121 ps                    139 ps                        138 ps
+quad clock power, power               2.514, 9.505 mW           2.675, 9.671 mW               2.817, 9.799 mW
+quad setup, hold                      +0.727, +0.109 ns         +0.730, +0.088 ns             +0.696, +0.147 ns
+quad tree stages                      not recorded              not recorded                  278 (5 delay cells,
+                                                                                              36 named)
+quad cell area, utilization           not recorded              175,647 um2, 71.2%            177,012 um2, 71.7%
+top clock_latency_ns                  7.33                      4.884                         4.601
+top registers at ss                   6.66 / 6.905 / 7.15       4.337 / 4.867 / 5.492         4.003 / 4.649 / 5.135
 (min / mean / max)
-top register skew                     0.481 ns                  1.155 ns (sign-off 1.100) 1.132 ns (sign-off 1.078)
-top levels below the mux              15 to 19                  7 to 12                   7 to 11 (9 mean)
-core tree stages                      1,078                     841                       841 (54 clock delay
-                                                                                          cells, 128 named)
-top clock wire                        112,643 um                104,332 um                111,672 um
-top clock-pin slew, typical           123 ps                    140 ps                    132 ps
-top port skew                         not recorded              0.458 ns (limit 0.5)      0.483 ns (limit 0.5)
-top clock power                       16.14 mW                  13.99 mW                  14.28 mW
-top power                             219.55 mW                 218.40 mW                 218.88 mW (171.80 mW of
-                                                                                          it in the SRAMs and
-                                                                                          quads, an estimate)
-top setup, hold                       +0.857, +0.096 ns         +0.196, +0.089 ns         +0.294, +0.081 ns
-static IR drop, top                   1.298%                    1.294%                    1.294%
-top cell area, utilization            315,880 um2, 60.72%       319,799 um2, 60.80%       318,654 um2, 60.77%
-flat slew of the trees at ss          not recorded              0.937 ns (740 pins over)  0.425 ns (none over)
-====================================  ========================  ========================  ========================
+top register skew                     0.481 ns                  1.155 ns (sign-off 1.100)     1.132 ns (sign-off 1.078)
+top levels below the mux              15 to 19                  7 to 12                       7 to 11 (9 mean)
+core tree stages                      1,078                     841                           841 (54 clock delay
+                                                                                              cells, 128 named)
+top clock wire                        112,643 um                104,332 um                    111,672 um
+top clock-pin slew, typical           123 ps                    140 ps                        132 ps
+top port skew                         not recorded              0.458 ns (limit 0.5)          0.483 ns (limit 0.5)
+top clock power                       16.14 mW                  13.99 mW                      14.28 mW
+top power                             219.55 mW                 218.40 mW                     218.88 mW (171.80 mW of
+                                                                                              it in the SRAMs and
+                                                                                              quads, an estimate)
+top setup, hold                       +0.857, +0.096 ns         +0.196, +0.089 ns             +0.294, +0.081 ns
+static IR drop, top                   1.298%                    1.294%                        1.294%
+top cell area, utilization            315,880 um2, 60.72%       319,799 um2, 60.80%           318,654 um2, 60.77%
+flat slew of the trees at ss          not recorded              0.937 ns (740 pins over)      0.425 ns (none over)
+====================================  ========================  ============================  ========================
 
 Setup and hold of the top in every mode (sign-off, ns): func and bist +0.294 / +0.081 (ff), shift +17.920
 at ss and +0.093 hold at ff. The quad: func +0.696 / +0.147, shift +31.263 / +0.147.
