@@ -138,8 +138,9 @@ Open, weak or estimated:
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
   design at the top's ports ([runs/2026-12-25-mutants.rst](runs/2026-12-25-mutants.rst) and the release 1.1
-  record); the quad's only survivor on its own bench is 0 of the main draw. The locked bench was not
-  changed in this release.
+  record); the quad's only survivor on its own bench is 0 of the main draw. The locked benches were not
+  changed in this release, and the survivors stand with their arguments in `signoff/pending` under the
+  project's own key `mutant-survivors`.
 - The aborting case of DR-18 cannot be driven at the ports at the specified clocks; the assertion of the
   table read select's three-cycle path is bound into a copy of the RTL; the BIST fault models sit in the
   memory cells, so no fault is planted in one port's read path alone.
