@@ -171,6 +171,11 @@ image:
 	@mkdir -p $(BUILD)/$(DESIGN)/reports
 	DESIGN=$(DESIGN) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/image.tcl
 
+# the clock power of a level's last sign-off run, by tree level and by gated or full rate
+clock-power:
+	python3 scripts/clock_power.py --def $(BUILD)/$(DESIGN)/08_finish.def \
+	  --instances $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv --report $(SIGNOFF_OUT)/$(DESIGN)/report.json
+
 early:
 	signoff run signoff/$(DESIGN).toml --early $(firstword $(wildcard $(call stage_file,$(DESIGN),place).def $(call stage_file,$(DESIGN),floorplan).def))
 
@@ -357,4 +362,4 @@ release-trial: $(TRIAL)/08_finish.gds
 # project checks
 -include scripts/ci.mk
 
-.PHONY: all clean early equiv handoff handoff-begin image release-trial signoff views FORCE $(ALL_STAGES) $(LEVELS)
+.PHONY: all clean clock-power early equiv handoff handoff-begin image release-trial signoff views FORCE $(ALL_STAGES) $(LEVELS)

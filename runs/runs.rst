@@ -30,6 +30,7 @@ f54cd78, release    zrf_top      sign-off      -0.403   -0.408  +0.074  0       
 65cce83, release    zrf_top      sign-off      +0.196   0       +0.089  0           0      60.8%   2026-12-26-release-1.2-second-run.rst
 a1290aa, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-26-release-1.2-third-run.rst
 a1290aa, release    zrf_top      sign-off      +0.294   0       +0.081  0           0      60.8%   2026-12-26-release-1.2-third-run.rst
+47978f2, rebuild    zrf_quad     power trials  +0.696   0       +0.147  -           -      -       2026-12-26-quad-clock-power.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -51,3 +52,7 @@ power goals stay open (record of the second release 1.2 run).
 The a1290aa rows are the third release 1.2 run, after the quad's routed repair took in the gates' outputs
 and padded early branches to the quad's mean arrival, and the top's routed repair ran to seven rounds.
 Every project check passes there; the quad's power goals stay open (record of the third release 1.2 run).
+
+The 47978f2 row is the quad rebuilt from that commit with a partial sign-off run (slack, clocks,
+electrical, parasitics, power, goals, equivalence), whose figures equal the a1290aa row's, and the base of
+four clock power trials that were not adopted (record of the quad's clock power).

@@ -75,6 +75,11 @@ Release 1.2, commit a1290aa, run recorded in the commit after it. Not signed off
   Nine trees were laid out for the first release 1.2 record and eight variants of the routed repair since;
   the one tree under 1.1's clock power (2.486 mW) left 33 clock pins over 150 ps and 0.88 ns of skew. The
   goals stay pending with the best figure of a tree that passes the other bars of this run (2.817 mW).
+  Of that, 2.503 mW switch on every clock, for the 674 registers without a gate; four more trials on that
+  part (registers off the ports' paths left unbalanced, smaller taps, a branch level, spaced full-rate
+  nets) came out at 2.808 to 3.005 mW, and gating the 162 enable registers among them needs clock gate
+  wrappers in the RTL, which this release does not change
+  ([runs/2026-12-26-quad-clock-power.rst](runs/2026-12-26-quad-clock-power.rst), `make clock-power`).
 - `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.294 ns and hold +0.081 ns in
   every mode, no slew miss, clock pins at 132 ps, latency 4.601 ns, 841 core tree stages, and power
   218.88 mW (clock 14.28 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
@@ -165,6 +170,7 @@ PDK is read in place from `$PDK_ROOT`.
 | `make views DESIGN=zrf_top` | the top from RTL to GDS and its LEF and Liberty views |
 | `make release-trial` | a change of the release in metal (1.3 by default) on a scratch copy of the finished top, its frozen check and an ID read on its netlist |
 | `make signoff` | both levels from a clean checkout, their sign-off runs and the project's own checks (reset, collar, flat timing, clock report, floorplan, exceptions, scan shift) |
+| `make clock-power DESIGN=zrf_quad` | the clock power of the last sign-off run of a level, split by tree level and by gated or full rate |
 | `make handoff` | the hand-off views of the last `make signoff`, with chain maps, the BIST register map and SHA256SUMS, in build/handoff |
 
 build/ may be a link to a folder elsewhere. A stage is rebuilt when the content of its inputs changes. The
