@@ -453,8 +453,9 @@ that called for a change.
        rule 3 (no fanout-one chains but the delay cells ``clock_delay_*``
        and ``scan_fabric_delay*``), rule 4 (clkbuf_16 only on
        ``clock_root*``, ``clock_trunk*`` and ``clock_tap*``), rule 5 (every
-       clock pin within 150 ps at typical) and rule 1 (no clock cell on a
-       data net), and the ``power_mw`` and ``clock_power_mw`` goals of both
+       clock pin within 150 ps at typical), rule 1 (no clock cell on a
+       data net) and rule 6 (no data buffer, inverter or delay cell in a
+       clock tree), and the ``power_mw`` and ``clock_power_mw`` goals of both
        levels, no higher than release 1.1
    * - CLK-4
      - medium

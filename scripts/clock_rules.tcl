@@ -204,4 +204,17 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__clkb
 foreach level $levels {
   puts "CLOCK RULE 4 $level [expr {[info exists misplaced($level)] ? $misplaced($level) : 0}]"
 }
+
+# rule 6, no data buffer, inverter or delay cell in a clock tree: the trees are built of clock cells, and
+# data repair stays off their nets
+array unset data_cells
+foreach {cell kind} [array get stage_cells] {
+  if {$kind in {buf inv dly}} {
+    incr data_cells([level_of $cell])
+    puts $report "rule 6: $cell ([get_property [get_cells $cell] ref_name])"
+  }
+}
+foreach level $levels {
+  puts "CLOCK RULE 6 $level [expr {[info exists data_cells($level)] ? $data_cells($level) : 0}]"
+}
 close $report
