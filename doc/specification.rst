@@ -728,7 +728,10 @@ leaves, and name each cell that they add: ``clock_root``, ``clock_trunk_*``,
 ``clock_delay_*`` and ``scan_fabric_delay*`` for the delay cells that balance
 them. clkbuf_16 stands on the root, the trunk and the taps alone. Clock
 buffers, clock inverters and clock delay cells serve the trees alone, and
-synthesis and data repair never use them.
+synthesis and data repair never use them. Nor does data repair put its own
+buffers into a tree: the nets that clock cells and gates drive are held from
+the data nets' slew repair, since a gate's output, which synthesis leaves
+unmarked, took a data buffer there in the third release 1.2 run.
 
 Quad tree
 ~~~~~~~~~
@@ -878,8 +881,8 @@ stronger twin (clkdlybuf4s25_2 or s50_2), and a leaf or branch buffer the next
 size up to clkbuf_8, and a clkbuf_8 over
 it shares its pins with a second clkbuf_8 beside it, each at the centre of its
 half of the pins. clkbuf_16 stays on the root, trunk and taps. Each round
-repairs the slews of the data nets before timing, so that the timing repair
-has the last word. From the second round on, the data nets that the round
+repairs the slews of the data nets, the tree's nets held out, before timing,
+so that the timing repair has the last word. From the second round on, the data nets that the round
 before left over the limit are first routed again within 1.5 times their
 span, since buffering the same detour across a quad channel round after
 round strung up to 14 buffers on one path. The rounds end when one leaves no

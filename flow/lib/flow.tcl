@@ -445,6 +445,7 @@ proc repair_clock_slews {} {
     incr changed
   }
   puts "ECO: $changed clock drivers take a larger size for the slew at their clock pins"
+  return $changed
 }
 
 # A driver of the largest size left over the bound shares its pins with a copy

@@ -13,7 +13,10 @@ puts "ECO: routed [slack_summary], [static_slew_violations] data nets over the s
 
 # Rounds of repair on the extracted parasitics, each of which routes the
 # changed nets again. Another round follows only while nets stay over the slew
-# limit, clock drivers over their bound, or setup is missed.
+# limit, clock drivers over their bound that a round can still change, or
+# setup is missed. A driver of one pin at the top of its ladder can't change,
+# and a net from one such delay cell (clock_delay_8, 476 um to its branch) kept
+# a release 1.2 trial at 0.432 ns for its last four rounds.
 # - From the second round on, the data nets that the last round left over the
 #   limit are routed again within a bound on their length before any repair,
 #   since a detour is what leaves them over, and the slew repair would buffer
@@ -25,6 +28,37 @@ puts "ECO: routed [slack_summary], [static_slew_violations] data nets over the s
 # - The slew repair covers the static nets too. Timing is repaired after it,
 #   since the slew repair's buffers, put in last, took up to 0.4 ns of setup
 #   slack that the round's timing repair had won (release 1.2 trials).
+# Clock drivers over their bound that the next round can change: one with a
+# larger size on its ladder, or one at the top that has two pins or more to
+# share with a copy.
+proc changeable_clock_drivers {} {
+  set count 0
+  foreach entry [clock_slew_drivers] {
+    set inst [lindex $entry 0]
+    set master [[$inst getMaster] getName]
+    set sizes {}
+    foreach ladder $::flow(eco_clock_ladders) {
+      if {[lsearch -exact $ladder $master] >= 0} {
+        set sizes $ladder
+      }
+    }
+    set at [lsearch -exact $sizes $master]
+    if {$at < 0} {
+      continue
+    }
+    set pins 0
+    foreach iterm [[clock_output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr pins
+      }
+    }
+    if {$at < [llength $sizes] - 1 || $pins >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
   global_route -start_incremental
   if {$round > 1} {
@@ -43,7 +77,7 @@ for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
   set clock_over [llength [clock_slew_drivers]]
   set setup [expr {min(0.0, [sta::worst_slack_scene [lindex [sta::scenes] 0] max])}]
   puts "ECO: round $round, $over data nets over the slew limit, $clock_over clock drivers over the clock pin bound, [slack_summary]"
-  if {$over == 0 && $clock_over == 0 && $setup >= 0.0} {
+  if {$over == 0 && [changeable_clock_drivers] == 0 && $setup >= 0.0} {
     break
   }
 }

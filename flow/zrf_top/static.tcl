@@ -5,11 +5,24 @@
 # routes still to come and for sign-off's extraction, which gave a net across
 # the channel between two quads 55% more capacitance than the flow's (0.237
 # against 0.153 pF) and 53% more slew.
+# The nets that clock cells and gates drive are the tree's, and are left to
+# the clock repair: a gate's output, which synthesis leaves unmarked, took a
+# data buffer from this pass in the third release 1.2 run.
 proc repair_static_inputs {} {
   foreach {port value} $::flow(static_inputs) {
     unset_case_analysis [get_ports $port]
   }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] && [clock_cell_driven $net]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   repair_design -slew_margin $::flow(static_slew_margin)
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   foreach {port value} $::flow(static_inputs) {
     set_case_analysis $value [get_ports $port]
   }
