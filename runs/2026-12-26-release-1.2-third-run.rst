@@ -114,7 +114,8 @@ core tree stages                      1,078                     841             
                                                                                               cells, 128 named)
 top clock wire                        112,643 um                104,332 um                    111,672 um
 top clock-pin slew, typical           123 ps                    140 ps                        132 ps
-top port skew                         not recorded              0.458 ns (limit 0.5)          0.483 ns (limit 0.5)
+top port skew (shift, scan_clk)       not recorded              0.458 ns (limit 1.2)          0.483 ns (limit 1.2)
+top port skew (func, core_clk)        not recorded              not recorded                  0.212 ns (limit 0.5)
 top clock power                       16.14 mW                  13.99 mW                      14.28 mW
 top power                             219.55 mW                 218.40 mW                     218.88 mW (171.80 mW of
                                                                                               it in the SRAMs and
@@ -124,6 +125,11 @@ static IR drop, top                   1.298%                    1.294%          
 top cell area, utilization            315,880 um2, 60.72%       319,799 um2, 60.80%           318,654 um2, 60.77%
 flat slew of the trees at ss          not recorded              0.937 ns (740 pins over)      0.425 ns (none over)
 ====================================  ========================  ============================  ========================
+
+The top's port skew rows were corrected after this run: sign-off's port_skew_ns is the largest item of its
+clocks check, which was shift mode's scan_clk against 1.2 ns, not core_clk against 0.5 ns. The func
+core_clk item (0.212 ns at ss) comes from a rebuild of commit 47978f2 whose sign-off figures equal this
+run's (record of the fourth release 1.2 run).
 
 Setup and hold of the top in every mode (sign-off, ns): func and bist +0.294 / +0.081 (ff), shift +17.920
 at ss and +0.093 hold at ff. The quad: func +0.696 / +0.147, shift +31.263 / +0.147.

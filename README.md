@@ -138,7 +138,8 @@ Open, weak or estimated:
   shares, still detoured 1.8 mm in trials that stopped after six rounds; the margin and the round count
   rest on the trials of this release alone.
 - The top's register skew is 1.132 ns at ss (4.003 to 5.135 ns), against 0.481 ns in release 1.1; its
-  port registers keep to 0.483 ns of their mean, under the 0.5 ns limit with little to spare.
+  port registers keep to 0.212 ns of their mean at ss in func mode (limit 0.5 ns), and to 0.483 ns in
+  shift mode (limit 1.2 ns).
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
