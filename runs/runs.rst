@@ -31,6 +31,8 @@ f54cd78, release    zrf_top      sign-off      -0.403   -0.408  +0.074  0       
 a1290aa, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-26-release-1.2-third-run.rst
 a1290aa, release    zrf_top      sign-off      +0.294   0       +0.081  0           0      60.8%   2026-12-26-release-1.2-third-run.rst
 47978f2, rebuild    zrf_quad     power trials  +0.696   0       +0.147  -           -      -       2026-12-26-quad-clock-power.rst
+5e98183, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-26-release-1.2-fourth-run.rst
+5e98183, release    zrf_top      sign-off      +0.295   0       +0.083  0           0      60.8%   2026-12-26-release-1.2-fourth-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -56,3 +58,7 @@ Every project check passes there; the quad's power goals stay open (record of th
 The 47978f2 row is the quad rebuilt from that commit with a partial sign-off run (slack, clocks,
 electrical, parasitics, power, goals, equivalence), whose figures equal the a1290aa row's, and the base of
 four clock power trials that were not adopted (record of the quad's clock power).
+
+The 5e98183 rows are the fourth release 1.2 run, after the top's routed repair kept data buffers off the
+tree's nets and ended its rounds once no clock driver over its bound could change. The quad's layout is
+that of the third run; the power goals stay open (record of the fourth release 1.2 run).
