@@ -127,10 +127,10 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 84f2244, with an empty
-HOME and build folder, in 26.9 minutes (1,614 s) at the pinned thread count, under its aim of 30 minutes;
-the top's flow took 848 s of it, with the seven rounds of its routed repair (16.6 minutes at 65cce83, whose
-repair stopped at six).
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 62b4c9e, with an empty
+HOME and build folder, in 24.3 minutes (1,455 s) at the pinned thread count, alone on the machine, under its
+aim of 30 minutes; the top's flow took 623 s of it, with the seven rounds of its routed repair (26.9
+minutes at 84f2244).
 
 Open, weak or estimated:
 
