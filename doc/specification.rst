@@ -731,7 +731,14 @@ buffers, clock inverters and clock delay cells serve the trees alone, and
 synthesis and data repair never use them. Nor does data repair put its own
 buffers into a tree: the nets that clock cells and gates drive are held from
 the data nets' slew repair, since a gate's output, which synthesis leaves
-unmarked, took a data buffer there in the third release 1.2 run.
+unmarked, took a data buffer there in the third release 1.2 run. The antenna
+repair after global routing may guard a gate input by a load gate, a buffer
+that drives nothing. At the top, after the routed repair's rounds, such a
+buffer on a clock net gives way to a diode at its place and the net is routed
+again: one stood on a spine trunk net in a trial of the ways round the macros
+described under the top tree. The diode comes after the rounds, since done
+right after global routing it changed the routes that the rounds started
+from, and in that trial they ended with five pins over the 0.5 ns slew limit.
 
 Quad tree
 ~~~~~~~~~
@@ -865,7 +872,16 @@ the mean of its registers to that target, the largest first (clkdlybuf4s50,
 clkdlybuf4s25, clkbuf_2). clkbuf_8 repeaters stand evenly along the way from
 the trunk to the branch buffer, so that no net of the way is longer than
 350 um, which a clkbuf_8 drives well inside the slew limit, and each delay
-cell, which drives weakly, stands beside the cell that it drives. A clock gate whose
+cell, which drives weakly, stands beside the cell that it drives. The way is
+the straight line where that crosses no macro with its halo. A branch of an
+edge strip whose straight line crosses a macro of the A or B row takes the
+shortest way with one vertical piece through a gap of that row, takes its
+clock from the trunk net whose stretch holds the gap, and starts with a
+repeater beside that net's trunk buffer, so that the trunk carries no wire
+along the strip or down the gap. On the straight line the repeaters had
+stood on the macros and were legalized to their edges: in the fourth release
+1.2 run one ended on the far side of ``u_mask_q1_b``, 476 um from its branch
+buffer, and its net stayed over the repair's bound of 0.42 ns at ss. A clock gate whose
 registers stay early by more than 80 ps takes delay cells behind it. In
 ``shift``, ``scan_clk`` reaches the fabric mux at the north edge through clkbuf_8
 buffers at most 400 um apart up the gap and the channel between ``u_quad1`` and

@@ -480,6 +480,7 @@ proc trunk_feed {nets x} {
 }
 
 set branches {}
+set branch_trunks {}
 set gated_nets {}
 with_clock_cells {
   foreach key [lsort -dictionary [dict keys $groups]] {
@@ -489,6 +490,7 @@ with_clock_cells {
     set trunk [expr {$row in {south spine} ? "spine" : "north"}]
     set y [expr {$trunk eq "spine" ? $spine_y : $north_y}]
     set feed [trunk_feed [dict get $trunk_nets $trunk,$side] $x]
+    dict set branch_trunks $key [dict get $trunk_nets $trunk,$side]
     set name clock_branch_${row}_$column[expr {$kind eq "gated" ? "_gated" : ""}]
     set net [tree_stage $name $flow(clock_branch_buffer) $x $y $feed]
     foreach iterm [dict get $groups $key] {
@@ -713,25 +715,167 @@ read_constraints
 set_wire_estimates
 estimate_parasitics -placement
 
-# The branch buffer stands at the centre of its registers, which can lie far
-# from the trunk. clkbuf_8 repeaters stand evenly along the way from the trunk
-# buffer that feeds it, so that no net of the way is longer than a reach, and
-# each delay cell, which drives weakly, stands beside the repeater or branch
-# buffer that it drives.
-proc spread_delays {key} {
-  lassign [dict get $::branches $key] head net
-  set entry [branch_entry $key]
-  set feed [[$entry findITerm A] getNet]
-  set driver ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Macro outlines widened by their halo. No clock cell stands in one, and no
+# way from the trunk to a branch buffer crosses one.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[microns [$box xMin]] - $flow(macro_halo)}] \
+      [expr {[microns [$box yMin]] - $flow(macro_halo)}] [expr {[microns [$box xMax]] + $flow(macro_halo)}] \
+      [expr {[microns [$box yMax]] + $flow(macro_halo)}]]
+  }
+}
+
+# whether the straight line between two points passes through a macro, tested
+# every micron
+proc crosses_macro {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set steps [expr {max(1, int(ceil(abs($x1 - $x0) + abs($y1 - $y0))))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    foreach box $::macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        return 1
+      }
     }
   }
-  lassign [$driver getLocation] fx fy
+  return 0
+}
+
+# length of a way of straight pieces, each counted as the wire that the
+# router draws for it (its x and y spans)
+proc way_length {way} {
+  set length 0.0
+  foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# the point at a fraction of a way's length from its start
+proc way_point {way fraction} {
+  set left [expr {$fraction * [way_length $way]}]
+  foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+    set piece [way_length [list $a $b]]
+    if {$left <= $piece && $piece > 0} {
+      set share [expr {$left / $piece}]
+      return [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set left [expr {$left - $piece}]
+  }
+  return [lindex $way end]
+}
+
+# The way from a branch buffer back to the trunk buffer that feeds it: the
+# straight line where it crosses no macro. Otherwise, as for a branch of the
+# south strip behind a B-row macro, the shortest way with a vertical piece
+# through the gap between the macros that stand between the two ends (or
+# above one end) that crosses none. The straight line stays where no such
+# way exists.
+proc branch_way {from to} {
+  if {![crosses_macro $from $to]} {
+    return [list $from $to]
+  }
+  lassign $from fx fy
+  lassign $to tx ty
+  set low [expr {min($fy, $ty)}]
+  set high [expr {max($fy, $ty)}]
+  set spans {}
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 > $low && $by0 < $high} {
+      lappend spans [list $bx0 $bx1]
+    }
+  }
+  set columns [list $fx $tx]
+  set left $::core_left
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span bx0 bx1
+    if {$bx0 > $left} {
+      lappend columns [expr {($left + $bx0) / 2}]
+    }
+    set left [expr {max($left, $bx1)}]
+  }
+  if {$::core_right > $left} {
+    lappend columns [expr {($left + $::core_right) / 2}]
+  }
+  set best {}
+  foreach x $columns {
+    set way [list $from]
+    foreach point [list [list $x $fy] [list $x $ty] $to] {
+      if {$point ne [lindex $way end]} {
+        lappend way $point
+      }
+    }
+    set clear 1
+    foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+      if {[crosses_macro $a $b]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || [way_length $way] < [way_length $best])} {
+      set best $way
+    }
+  }
+  if {$best eq ""} {
+    return [list $from $to]
+  }
+  return $best
+}
+
+# The branch buffer stands at the centre of its registers, which can lie far
+# from the trunk. clkbuf_8 repeaters stand evenly along the way from the trunk
+# buffer that feeds it (branch_way), so that no net of the way is longer than
+# a reach, and each delay cell, which drives weakly, stands beside the
+# repeater or branch buffer that it drives. A way that goes round a macro
+# takes its clock from the trunk net whose stretch holds the way's gap, and
+# starts with a repeater beside that net's trunk buffer, so that the trunk
+# carries no wire along the strip or down the gap.
+proc feed_driver {entry} {
+  set feed [[$entry findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock: no driver on [$feed getName]"
+}
+
+proc head_way {key} {
+  set head [lindex [dict get $::branches $key] 0]
+  lassign [[feed_driver [branch_entry $key]] getLocation] fx fy
   lassign [$head getLocation] hx hy
-  set distance [expr {(abs($fx - $hx) + abs($fy - $hy)) / double($::dbu)}]
-  set needed [expr {int(ceil($distance / $::flow(clock_branch_reach))) - 1}]
+  branch_way [list [microns $hx] [microns $hy]] [list [microns $fx] [microns $fy]]
+}
+
+set detours 0
+proc spread_delays {key} {
+  lassign [dict get $::branches $key] head net
+  set way [head_way $key]
+  set detour [expr {[llength $way] > 2}]
+  if {$detour} {
+    set entry [branch_entry $key]
+    set feed [trunk_feed [dict get $::branch_trunks $key] [lindex $way end-1 0]]
+    if {$feed ne [[$entry findITerm A] getNet]} {
+      [$entry findITerm A] disconnect
+      [$entry findITerm A] connect $feed
+      set way [head_way $key]
+    }
+  }
+  set distance [way_length $way]
+  if {$detour && ![info exists ::detour($key)]} {
+    set ::detour($key) 1
+    incr ::detours
+    puts [format "CTS: branch %s goes round a macro from %s through x %.1f um, %.0f um" $key \
+      [[feed_driver [branch_entry $key]] getName] [lindex $way end-1 0] $distance]
+  }
+  set needed [expr {int(ceil($distance / $::flow(clock_branch_reach))) - ($detour ? 0 : 1)}]
   set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
   set repeaters [lsearch -all -inline -exact [lmap cell $cells { [$cell getMaster] getName }] $::flow(clock_branch_repeater)]
   for {set count [llength $repeaters]} {$count < $needed} {incr count} {
@@ -741,13 +885,13 @@ proc spread_delays {key} {
   }
   set cells [expr {[dict exists $::delays $key] ? [dict get $::delays $key] : {}}]
   set count [llength [lsearch -all -exact [lmap cell $cells { [$cell getMaster] getName }] $::flow(clock_branch_repeater)]]
+  lassign [$head getLocation] hx hy
   set place [list [expr {$hx / double($::dbu)}] [expr {$hy / double($::dbu)}]]
   set index 0
   foreach cell $cells {
     if {[[$cell getMaster] getName] eq $::flow(clock_branch_repeater)} {
-      set fraction [expr {([incr index]) / ($count + 1.0)}]
-      set place [list [expr {($hx + $fraction * ($fx - $hx)) / double($::dbu)}] \
-        [expr {($hy + $fraction * ($fy - $hy)) / double($::dbu)}]]
+      set fraction [expr {$detour ? [incr index] / double($count) : [incr index] / ($count + 1.0)}]
+      set place [way_point $way $fraction]
     }
     move_to $cell $place
   }
@@ -758,6 +902,7 @@ proc spread_delays {key} {
 dict for {key entry} $branches {
   spread_delays $key
 }
+puts "CTS: $detours ways from the trunk to a branch buffer go round a macro"
 estimate_parasitics -placement
 
 set pin_times [lmap pin $quad_pins { arrival $pin }]

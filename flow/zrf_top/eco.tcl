@@ -81,6 +81,94 @@ for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
     break
   }
 }
+
+# The antenna repair after global routing may guard a gate input by a load
+# gate: a buffer whose output drives nothing. On a clock net that is a data
+# cell in the tree, which the clock report fails (rule 6), so there it gives
+# way to a diode at its place, which guards the same input, and the net is
+# routed again. This comes after the rounds, whose routes it leaves as they
+# are.
+proc clock_load_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+      continue
+    }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set out [[lindex $outputs 0] getNet]
+    if {$out ne "NULL"} {
+      set loads [llength [$out getBTerms]]
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+    }
+    lappend found $inst
+  }
+  return $found
+}
+
+set load_gates [clock_load_gates]
+if {[llength $load_gates] > 0} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach inst $load_gates {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set net [$input getNet]
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out [$iterm getNet]
+        $iterm disconnect
+        if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+          odb::dbNet_destroy $out
+        }
+      }
+    }
+    $input disconnect
+    odb::dbInst_destroy $inst
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $flow(diode_cell)] ${name}_diode]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    foreach iterm [$diode getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [$net getName] takes a diode in place of a load gate"
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
+  extract_corners $flow(dir)/07_eco_repaired
+  puts "ECO: after the diodes, [static_slew_violations] data nets over the slew limit, [llength [clock_slew_drivers]] clock drivers over the clock pin bound, [slack_summary]"
+}
 read_hold_modes $flow(dir)/07_eco_repaired
 
 check_antennas -report_file $flow(reports)/07_eco_antennas.rpt
