@@ -33,6 +33,9 @@ a1290aa, release    zrf_top      sign-off      +0.294   0       +0.081  0       
 47978f2, rebuild    zrf_quad     power trials  +0.696   0       +0.147  -           -      -       2026-12-26-quad-clock-power.rst
 5e98183, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-26-release-1.2-fourth-run.rst
 5e98183, release    zrf_top      sign-off      +0.295   0       +0.083  0           0      60.8%   2026-12-26-release-1.2-fourth-run.rst
+d2c7d1f, trials     zrf_top      branch ways   +0.526   0       +0.076  -           -      -       2026-12-27-top-branch-ways.rst
+669adee, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-27-release-1.2-fifth-run.rst
+669adee, release    zrf_top      sign-off      +0.526   0       +0.076  0           0      60.8%   2026-12-27-release-1.2-fifth-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -62,3 +65,11 @@ four clock power trials that were not adopted (record of the quad's clock power)
 The 5e98183 rows are the fourth release 1.2 run, after the top's routed repair kept data buffers off the
 tree's nets and ended its rounds once no clock driver over its bound could change. The quad's layout is
 that of the third run; the power goals stay open (record of the fourth release 1.2 run).
+
+The d2c7d1f row gives the adopted one of four top trees laid out on the fourth run's quad and top
+placement with partial sign-off runs (slack, clocks, electrical, parasitics, power, goals); the record of
+the top's branch ways gives all four.
+
+The 669adee rows are the fifth release 1.2 run, after the top's branches that crossed a macro went round
+it through the row gaps and a load gate of the antenna repair on a clock net became a diode. The quad's
+layout is that of the third run; the power goals stay open (record of the fifth release 1.2 run).

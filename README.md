@@ -19,17 +19,18 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 ## Targets and results
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
-from the floorplan. It is not signed off (section Status). Every figure below comes from the fourth
-release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 5e98183 with the
-locked files beside it (record [runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst)),
+from the floorplan. It is not signed off (section Status). Every figure below comes from the fifth
+release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 669adee with the
+locked files beside it (record [runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst)),
 unless the row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml
 --record` and `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its
 `scripts/flat_timing` and `scripts/clock_report` on the netlists and parasitics of those runs. The first,
-second and third release 1.2 runs (commits f54cd78, 65cce83 and a1290aa) are recorded in
+second, third and fourth release 1.2 runs (commits f54cd78, 65cce83, a1290aa and 5e98183) are recorded in
 [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst),
-[runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst) and
-[runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst); the quad's layout
-and figures are the same in the third and fourth runs.
+[runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst),
+[runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst) and
+[runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst); the quad's
+layout and figures are the same in the third, fourth and fifth runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,26 +38,26 @@ and figures are the same in the third and fourth runs.
 | sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed; levels open, since the quad is open | top run |
 | release bars | `signoff run --release` passes | **SIGNOFF FAIL** at the quad (goals: the power goals) and at the top (levels: the quad) | `--release` runs on this run's build |
 | quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.594 ns; top registers 3.962 / 4.643 / 5.145 ns at ss | top run (goal), clock report |
-| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 839 | clock report, rule 2 |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.625 ns; top registers 4.047 / 4.636 / 5.050 ns at ss | top run (goal), clock report |
+| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 859 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement, data cells in the trees | none | none at either level | clock report, rules 1, 3, 4, 6 |
-| clock-pin slew at typical | 150 ps | quad 139 ps, top 136 ps | clock report, rule 5; quad run, top run |
-| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.435 ns at ss, no pin over | clock report |
+| clock-pin slew at typical | 150 ps | quad 139 ps, top 131 ps | clock report, rule 5; quad run, top run |
+| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.425 ns at ss, no pin over | clock report |
 | core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.696 ns | quad run |
 | hold, quad | 0.05 ns uncertainty, every corner | +0.147 ns (ff) | quad run |
-| core clock, top | as above | setup +0.295 ns | top run |
-| hold, top | as above | +0.083 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.294 ns (func and bist at ss), hold +0.083 ns (ff) | flat timing |
+| core clock, top | as above | setup +0.526 ns | top run |
+| hold, top | as above | +0.076 ns (ff) | top run |
+| flat timing across both levels | no negative slack | setup +0.526 ns (func and bist at ss), hold +0.076 ns (ff) | flat timing |
 | data slew | 0.5 ns | no pin over | top run, quad run |
 | power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.799 mW, clock 2.817 mW** | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 218.99 mW, clock 14.27 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.32 mW, clock 14.61 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
 | quad starting utilization | 64% | 64% at floorplan, 71.7% final | quad flow, quad run |
 | top starting utilization | 58% | 58.0% at floorplan, 60.8% final | top flow, top run |
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.412 mm2; quad 263,424 um2 | top run, quad run (goals) |
 | channels between quads | at most 40 um | 39.10 um | floorplan checks |
-| static IR drop | quad 1.0%, top 2.0% | quad 0.021%, top 1.29% | quad run, top run |
+| static IR drop | quad 1.0%, top 2.0% | quad 0.021%, top 1.30% | quad run, top run |
 | scan chains | at most 700 flops, one domain | all 41 flush | floorplan checks, scan shift |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | quad run, top run |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 20 of 20; top 26 of 30, 18 of 20 | quad run, top run |
@@ -68,7 +69,7 @@ cause (section Status).
 
 ## Status
 
-Release 1.2, commit 5e98183, run recorded in the commit after it. Not signed off:
+Release 1.2, commit 669adee, run recorded in the commits after it. Not signed off:
 
 - `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 1.942 ns, within the
   2.2 ns target, and passes every check but the two power goals: the gate copies, short taps and balancing
@@ -82,16 +83,18 @@ Release 1.2, commit 5e98183, run recorded in the commit after it. Not signed off
   nets) came out at 2.808 to 3.005 mW, and gating the 162 enable registers among them needs clock gate
   wrappers in the RTL, which this release does not change
   ([runs/2026-12-26-quad-clock-power.rst](runs/2026-12-26-quad-clock-power.rst), `make clock-power`).
-- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.295 ns and hold +0.083 ns in
-  every mode, no slew miss, clock pins at 136 ps, latency 4.594 ns, 839 core tree stages, and power
-  218.99 mW (clock 14.27 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
-  the quad is. Against the third run, its routed repair keeps data buffers off the tree's nets (the third
-  run's top had one on a gate's output, which the clock report's rule 6 now fails) and ends its rounds
-  when no clock driver over its bound can change.
+- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.526 ns and hold +0.076 ns in
+  every mode, no slew miss, clock pins at 131 ps, latency 4.625 ns, 859 core tree stages, and power
+  219.32 mW (clock 14.61 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
+  the quad is. Against the fourth run, nine branches of the edge strips whose straight way from the trunk
+  crossed a macro go round it through the row gaps, so that no clock driver stays over the routed
+  repair's bound (one had stayed at 0.432 ns against 0.42 ns), the register skew fell from 1.127 to
+  0.955 ns and setup rose from +0.295 ns; the power rose by 0.33 mW
+  ([runs/2026-12-27-top-branch-ways.rst](runs/2026-12-27-top-branch-ways.rst)).
 - `signoff run --release`, run on both levels of this build after it, reads SIGNOFF FAIL at the quad on its
   power goals and at the top on its levels check; every other check of both passed there.
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
-  typical: the worst tree pin timed flat is 0.435 ns at ss against the top's 0.5 ns (0.937 ns in the
+  typical: the worst tree pin timed flat is 0.425 ns at ss against the top's 0.5 ns (0.937 ns in the
   second run, before the quad's routed repair took in the gates' outputs).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
@@ -106,13 +109,15 @@ What changed from release 1.1 (commit d3c75cc):
   with the core clock mux beside them ([doc/integration.rst](doc/integration.rst), section Placement and
   pins). The other pins keep their edges.
 - Both clock trees are drawn by the layout scripts (`flow/zrf_quad/clock.tcl`, `flow/zrf_top/clock.tcl`),
-  and the specification derives them (section Clock tree). Clock buffers, inverters and delay cells serve the
+  and the specification derives them (section Clock tree). At the top, a branch whose straight way from
+  the trunk crosses a macro goes round it through a gap of the A or B row. Clock buffers, inverters and delay cells serve the
   trees alone, and a project check (`make clock-report`) holds the trees to the rules of this release.
 - The equivalence check compares registers one to one and takes copies of a clock gate for the gate.
 - The top's routed repair sizes clock drivers up to clkbuf_8, or copies them, where their clock pins come
   over the bound, re-routes the data nets that a round left over the slew limit before it repairs, and
-  repairs timing after slews; its data slew pass holds the tree's nets, and its rounds end once no clock
-  driver over its bound can change. The quad's routed repair sizes or copies the clock drivers, gates included,
+  repairs timing after slews; its data slew pass holds the tree's nets, its rounds end once no clock
+  driver over its bound can change, and after them a load gate that the antenna repair put on a clock
+  net becomes a diode. The quad's routed repair sizes or copies the clock drivers, gates included,
   whose pins come over their bound, and pads early branches back to the quad's mean arrival. The release change in metal routes without the router's antenna cure and
   stops on any antenna violation that it adds.
 - The interface document gives the bridge's latency from an AHB address phase to the core access and back,
@@ -139,15 +144,17 @@ Open, weak or estimated:
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
   The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
-  (seven rounds in this run). A net from the south strip into the middle channel, which the trunk's climb
+  or ten rounds have run: in this run one data net was still over 0.42 ns after the tenth round, under
+  sign-off's 0.5 ns (seven rounds and none over in the fourth run). A net from the south strip into the middle channel, which the trunk's climb
   shares, still detoured 1.8 mm in trials that stopped after six rounds; the margin and the round count
   rest on the trials of this release alone.
-- The top's register skew is 1.183 ns at ss (3.962 to 5.145 ns), against 0.481 ns in release 1.1; its
-  port registers keep to 0.189 ns of their mean at ss in func mode (limit 0.5 ns), and to 0.517 ns in
-  shift mode (limit 1.2 ns).
-- One clock net of the top, from `clock_delay_8` to its branch 476 um away, ends at 0.432 ns at ss, over
-  the routed repair's own bound of 0.42 ns and under sign-off's 0.5 ns; the tree script places that delay
-  cell far from its branch and does not mend it.
+- The top's register skew is 0.955 ns in sign-off and 1.003 ns in the clock report at ss (4.047 to
+  5.050 ns), against 0.481 ns in release 1.1; its port registers keep to 0.236 ns of their mean at ss in
+  func mode (limit 0.5 ns), and to 0.440 ns in shift mode (limit 1.2 ns).
+- The three spine branches beside the offset table still cross its halo on their straight way, since no
+  way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
+  this run.
+- The top's power is 0.23 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
