@@ -89,7 +89,7 @@ Release 1.2, commit 669adee, run recorded in the commits after it. Not signed of
   the quad is. Against the fourth run, nine branches of the edge strips whose straight way from the trunk
   crossed a macro go round it through the row gaps, so that no clock driver stays over the routed
   repair's bound (one had stayed at 0.432 ns against 0.42 ns), the register skew fell from 1.127 to
-  0.955 ns and setup rose from +0.295 ns; the power rose by 0.33 mW
+  0.955 ns and setup rose from +0.295 to +0.526 ns; the power rose by 0.33 mW
   ([runs/2026-12-27-top-branch-ways.rst](runs/2026-12-27-top-branch-ways.rst)).
 - `signoff run --release`, run on both levels of this build after it, reads SIGNOFF FAIL at the quad on its
   power goals and at the top on its levels check; every other check of both passed there.
@@ -132,10 +132,11 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 62b4c9e, with an empty
-HOME and build folder, in 24.3 minutes (1,455 s) at the pinned thread count, alone on the machine, under its
-aim of 30 minutes; the top's flow took 623 s of it, with the seven rounds of its routed repair (26.9
-minutes at 84f2244).
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of ec74544, with an empty
+HOME and build folder, in 39.5 minutes (2,372 s) at the pinned thread count, alone on the machine, **over
+its aim of 30 minutes**; the top's flow took 1,440 s of it, with all ten rounds of its routed repair and
+the diode's re-route after them (24.3 minutes and 623 s for the top's flow at 62b4c9e, with seven
+rounds).
 
 Open, weak or estimated:
 
@@ -155,6 +156,10 @@ Open, weak or estimated:
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
 - The top's power is 0.23 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
+- CI is over its aim of 30 minutes (39.5 minutes at ec74544): in the top's routed repair one to three data
+  nets stay over the repair's 0.42 ns bound after every round from the third, so the rounds run to their
+  limit of ten, and each detailed route of the stage took about 100 s in the fifth run against about 65 s
+  in the fourth.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
