@@ -12,9 +12,9 @@ read_hold_modes $flow(dir)/07_eco_routed
 puts "ECO: routed [slack_summary], [static_slew_violations] data nets over the slew limit"
 
 # Rounds of repair on the extracted parasitics, each of which routes the
-# changed nets again. Another round follows only while nets stay over the slew
-# limit, clock drivers over their bound that a round can still change, or
-# setup is missed. A driver of one pin at the top of its ladder can't change,
+# changed nets again. Another round follows only while data nets stay over the
+# slew limit or clock drivers over their bound that a round can still change,
+# or setup is missed. A driver of one pin at the top of its ladder can't change,
 # and a net from one such delay cell (clock_delay_8, 476 um to its branch) kept
 # a release 1.2 trial at 0.432 ns for its last four rounds.
 # - From the second round on, the data nets that the last round left over the
@@ -59,6 +59,47 @@ proc changeable_clock_drivers {} {
   return $count
 }
 
+# A data net over the limit that no round can change: its driver is a macro's
+# pin or a port, which no repair resizes, its one load (antenna diodes aside)
+# is the cell that takes its slew, and the round before left it over the limit
+# with these same pins. Only where the cells stand would change its slew, and
+# a round moves none. The fifth release 1.2 run had one such net, from quad
+# 1's res_data[36] to the buffer that the slew repair put 55 um south of the
+# pin (the rows next to that edge were full), at 0.43 ns against the 0.42 ns
+# bound from the third round on; while it counted, the repair ran all ten
+# rounds, each one routing again, and each new round's repair put one to
+# three other nets over the limit that the next round cleared.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc fixed_slew_net {net last} {
+  if {![dict exists $last [$net getName]] || [dict get $last [$net getName]] ne [net_pins $net]} {
+    return 0
+  }
+  set fixed_driver [expr {[llength [$net getBTerms]] > 0}]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      if {[$master isBlock]} {
+        set fixed_driver 1
+      }
+    } elseif {[$master getName] ne $::flow(diode_cell)} {
+      incr loads
+    }
+  }
+  expr {$fixed_driver && $loads == 1}
+}
+
+set last_over {}
 for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
   global_route -start_incremental
   if {$round > 1} {
@@ -73,10 +114,22 @@ for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
   extract_corners $flow(dir)/07_eco_repaired
-  set over [static_slew_violations]
+  set nets [slew_violator_nets]
+  set over 0
+  set now_over {}
+  foreach net $nets {
+    if {[fixed_slew_net $net $last_over]} {
+      puts "ECO: [$net getName] stays over the slew limit with the pins that it had after the last round,\
+        [join [net_pins $net] {, }]: its driver is a macro's pin or a port and it has one load, so no round changes it"
+    } else {
+      incr over
+    }
+    dict set now_over [$net getName] [net_pins $net]
+  }
+  set last_over $now_over
   set clock_over [llength [clock_slew_drivers]]
   set setup [expr {min(0.0, [sta::worst_slack_scene [lindex [sta::scenes] 0] max])}]
-  puts "ECO: round $round, $over data nets over the slew limit, $clock_over clock drivers over the clock pin bound, [slack_summary]"
+  puts "ECO: round $round, $over data nets over the slew limit that a round can change ([llength $nets] in all), $clock_over clock drivers over the clock pin bound, [slack_summary]"
   if {$over == 0 && [changeable_clock_drivers] == 0 && $setup >= 0.0} {
     break
   }

@@ -115,8 +115,8 @@ What changed from release 1.1 (commit d3c75cc):
 - The equivalence check compares registers one to one and takes copies of a clock gate for the gate.
 - The top's routed repair sizes clock drivers up to clkbuf_8, or copies them, where their clock pins come
   over the bound, re-routes the data nets that a round left over the slew limit before it repairs, and
-  repairs timing after slews; its data slew pass holds the tree's nets, its rounds end once no clock
-  driver over its bound can change, and after them a load gate that the antenna repair put on a clock
+  repairs timing after slews; its data slew pass holds the tree's nets, its rounds end once no data net
+  over the slew limit and no clock driver over its bound can change, and after them a load gate that the antenna repair put on a clock
   net becomes a diode. The quad's routed repair sizes or copies the clock drivers, gates included,
   whose pins come over their bound, and pads early branches back to the quad's mean arrival. The release change in metal routes without the router's antenna cure and
   stops on any antenna violation that it adds.
