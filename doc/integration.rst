@@ -85,8 +85,8 @@ with the supply at all strap ends and nowhere else.
 The static IR drop limit of 3% a rail is shared between the levels of the block, whose drops add. The top
 takes 2.0% and a quad 1.0%. These shares use the whole 3%, so no part of it is left for the chip's grid,
 and the drop of that grid up to the strap ends must be budgeted by the chip on its own. The sign-off runs
-measured 1.30% for the release 1.2 top at 219.3 mW and 0.021% for a quad (fifth release 1.2 run, commit
-669adee), so about 1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
+measured 1.30% for the release 1.2 top at 219.3 mW and 0.021% for a quad (sixth release 1.2 run, commit
+57c92ad), so about 1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
 
 Clocks
 ------
@@ -121,13 +121,13 @@ delay of each group of sinks (the top's registers, the quads' registers and the 
 ==============================  ============================  =================================  =========================
 path                            from                          to                                 at ss, min / mean / max
 ==============================  ============================  =================================  =========================
-core tree, top registers        ``core_clk`` pin              the top's registers                4.047 / 4.636 / 5.050 ns
-core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.435 / 4.656 / 4.903 ns
+core tree, top registers        ``core_clk`` pin              the top's registers                4.047 / 4.635 / 5.050 ns
+core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.436 / 4.656 / 4.904 ns
 inside the quad                 the quad's ``core_clk`` pin   the quad's registers               1.942 ns (mean)
 fabric tree                     ``fab_clk`` pin               the fabric registers               1.538 / 1.574 / 1.605 ns
 ==============================  ============================  =================================  =========================
 
-The figures are from the fifth release 1.2 run, of commit 669adee (its clock report, and the quad's
+The figures are from the sixth release 1.2 run, of commit 57c92ad (its clock report, and the quad's
 sign-off run for the quad's own tree), with the mission derates. That run does not sign the block off (README, section Status).
 
 Resets
@@ -278,6 +278,6 @@ Estimates
 The kit has only a typical Liberty view of the SRAMs, which sign-off applies at every corner with a 10%
 derate. Every timing figure of a path into or out of a macro is therefore an estimate. These are the
 paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's power
-(219.3 mW in the sign-off run of the release 1.2 top of commit 669adee, 171.8 mW of it in the SRAMs and
+(219.3 mW in the sign-off run of the release 1.2 top of commit 57c92ad, 171.8 mW of it in the SRAMs and
 quads) and the IR
 drop figures above rest on the same view and are estimates too.

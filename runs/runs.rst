@@ -36,6 +36,9 @@ a1290aa, release    zrf_top      sign-off      +0.294   0       +0.081  0       
 d2c7d1f, trials     zrf_top      branch ways   +0.526   0       +0.076  -           -      -       2026-12-27-top-branch-ways.rst
 669adee, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-27-release-1.2-fifth-run.rst
 669adee, release    zrf_top      sign-off      +0.526   0       +0.076  0           0      60.8%   2026-12-27-release-1.2-fifth-run.rst
+57c92ad, trial      zrf_top      repair        +0.530   0       +0.076  -           -      -       2026-12-27-top-eco-rounds.rst
+57c92ad, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-27-release-1.2-sixth-run.rst
+57c92ad, release    zrf_top      sign-off      +0.530   0       +0.076  0           0      60.8%   2026-12-27-release-1.2-sixth-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -73,3 +76,9 @@ the top's branch ways gives all four.
 The 669adee rows are the fifth release 1.2 run, after the top's branches that crossed a macro went round
 it through the row gaps and a load gate of the antenna repair on a clock net became a diode. The quad's
 layout is that of the third run; the power goals stay open (record of the fifth release 1.2 run).
+
+The 57c92ad trial row is that commit's routed repair of the top run on the fifth run's routed top, with
+a partial sign-off run (record of the top's routed repair rounds). The 57c92ad rows are the sixth release
+1.2 run, after the top's routed repair stopped counting a data net that no round can change; its rounds
+ended after the fourth. The quad's layout is that of the third run; the power goals stay open (record of
+the sixth release 1.2 run).

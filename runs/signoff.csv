@@ -15,20 +15,20 @@ zrf_quad,wire_length_um,756787
 zrf_top,bench_cycles,1945
 zrf_top,bench_latency_cycles,17
 zrf_top,bench_tracks_per_frame,8
-zrf_top,cell_area_um2,320615
+zrf_top,cell_area_um2,320292
 zrf_top,core_area_um2,5.30054e+06
 zrf_top,die_area_um2,5.41205e+06
 zrf_top,excepted_endpoints,777
 zrf_top,exceptions,24
-zrf_top,hold_slack_ns,0.075918
+zrf_top,hold_slack_ns,0.075967
 zrf_top,max_delays_ns,43.433
 zrf_top,multicycles,5
 zrf_top,period_ns,9.433
-zrf_top,power_mw,219.321
-zrf_top,setup_slack_ns,0.526188
+zrf_top,power_mw,219.314
+zrf_top,setup_slack_ns,0.52958
 zrf_top,synth_cells,9943
 zrf_top,timed_endpoints,41332
-zrf_top,wire_length_um,3.2668e+06
+zrf_top,wire_length_um,3.26548e+06
 zrf_top_eco,bench_cycles,1945
 zrf_top_eco,bench_latency_cycles,17
 zrf_top_eco,bench_tracks_per_frame,8

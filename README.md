@@ -19,18 +19,19 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 ## Targets and results
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
-from the floorplan. It is not signed off (section Status). Every figure below comes from the fifth
-release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 669adee with the
-locked files beside it (record [runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst)),
+from the floorplan. It is not signed off (section Status). Every figure below comes from the sixth
+release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 57c92ad with the
+locked files beside it (record [runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst)),
 unless the row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml
 --record` and `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its
-`scripts/flat_timing` and `scripts/clock_report` on the netlists and parasitics of those runs. The first,
-second, third and fourth release 1.2 runs (commits f54cd78, 65cce83, a1290aa and 5e98183) are recorded in
+`scripts/flat_timing` and `scripts/clock_report` on the netlists and parasitics of those runs. The first
+to fifth release 1.2 runs (commits f54cd78, 65cce83, a1290aa, 5e98183 and 669adee) are recorded in
 [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst),
 [runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst),
-[runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst) and
-[runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst); the quad's
-layout and figures are the same in the third, fourth and fifth runs.
+[runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst),
+[runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst) and
+[runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst); the quad's
+layout and figures are the same in the third to sixth runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,19 +39,19 @@ layout and figures are the same in the third, fourth and fifth runs.
 | sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed; levels open, since the quad is open | top run |
 | release bars | `signoff run --release` passes | **SIGNOFF FAIL** at the quad (goals: the power goals) and at the top (levels: the quad) | `--release` runs on this run's build |
 | quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.625 ns; top registers 4.047 / 4.636 / 5.050 ns at ss | top run (goal), clock report |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.623 ns; top registers 4.047 / 4.635 / 5.050 ns at ss | top run (goal), clock report |
 | core tree stages, with delay cells | at most 900 (1.1: 1,078) | 859 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement, data cells in the trees | none | none at either level | clock report, rules 1, 3, 4, 6 |
 | clock-pin slew at typical | 150 ps | quad 139 ps, top 131 ps | clock report, rule 5; quad run, top run |
 | slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.425 ns at ss, no pin over | clock report |
 | core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.696 ns | quad run |
 | hold, quad | 0.05 ns uncertainty, every corner | +0.147 ns (ff) | quad run |
-| core clock, top | as above | setup +0.526 ns | top run |
+| core clock, top | as above | setup +0.530 ns | top run |
 | hold, top | as above | +0.076 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.526 ns (func and bist at ss), hold +0.076 ns (ff) | flat timing |
+| flat timing across both levels | no negative slack | setup +0.529 ns (func and bist at ss), hold +0.076 ns (ff) | flat timing |
 | data slew | 0.5 ns | no pin over | top run, quad run |
 | power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.799 mW, clock 2.817 mW** | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.32 mW, clock 14.61 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.31 mW, clock 14.61 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
 | quad starting utilization | 64% | 64% at floorplan, 71.7% final | quad flow, quad run |
@@ -69,7 +70,7 @@ cause (section Status).
 
 ## Status
 
-Release 1.2, commit 669adee, run recorded in the commits after it. Not signed off:
+Release 1.2, commit 57c92ad, run recorded in the commits after it. Not signed off:
 
 - `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 1.942 ns, within the
   2.2 ns target, and passes every check but the two power goals: the gate copies, short taps and balancing
@@ -83,10 +84,13 @@ Release 1.2, commit 669adee, run recorded in the commits after it. Not signed of
   nets) came out at 2.808 to 3.005 mW, and gating the 162 enable registers among them needs clock gate
   wrappers in the RTL, which this release does not change
   ([runs/2026-12-26-quad-clock-power.rst](runs/2026-12-26-quad-clock-power.rst), `make clock-power`).
-- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.526 ns and hold +0.076 ns in
-  every mode, no slew miss, clock pins at 131 ps, latency 4.625 ns, 859 core tree stages, and power
-  219.32 mW (clock 14.61 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
-  the quad is. Against the fourth run, nine branches of the edge strips whose straight way from the trunk
+- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.530 ns and hold +0.076 ns in
+  every mode, no slew miss, clock pins at 131 ps, latency 4.623 ns, 859 core tree stages, and power
+  219.31 mW (clock 14.61 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
+  the quad is. Against the fifth run, the top's routed repair no longer calls rounds for a data net that
+  no round can change, and ended after four rounds in place of ten (the top's flow took 943 s in place
+  of 1,362 s) with the other figures within 0.02 ns and 0.01 mW
+  ([runs/2026-12-27-top-eco-rounds.rst](runs/2026-12-27-top-eco-rounds.rst)). Against the fourth run, nine branches of the edge strips whose straight way from the trunk
   crossed a macro go round it through the row gaps, so that no clock driver stays over the routed
   repair's bound (one had stayed at 0.432 ns against 0.42 ns), the register skew fell from 1.127 to
   0.955 ns and setup rose from +0.295 to +0.526 ns; the power rose by 0.33 mW
@@ -145,17 +149,20 @@ Open, weak or estimated:
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
   The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
-  or ten rounds have run: in this run one data net was still over 0.42 ns after the tenth round, under
-  sign-off's 0.5 ns (seven rounds and none over in the fourth run). A net from the south strip into the middle channel, which the trunk's climb
+  or ten rounds have run, and a net that no round changes (a macro's pin or a port driving one load,
+  with the same pins as after the round before) calls no more rounds. In this run the rounds ended after
+  the fourth with one such net over 0.42 ns and under sign-off's 0.5 ns: quad 1's `res_data[36]`, which
+  the quad drives from a register with no buffer, to the buffer that the repair put 55 um from the pin
+  where the rows below the quad's edge had room (0.43 ns in the flow's extraction). A net from the south strip into the middle channel, which the trunk's climb
   shares, still detoured 1.8 mm in trials that stopped after six rounds; the margin and the round count
   rest on the trials of this release alone.
 - The top's register skew is 0.955 ns in sign-off and 1.003 ns in the clock report at ss (4.047 to
-  5.050 ns), against 0.481 ns in release 1.1; its port registers keep to 0.236 ns of their mean at ss in
-  func mode (limit 0.5 ns), and to 0.440 ns in shift mode (limit 1.2 ns).
+  5.050 ns), against 0.481 ns in release 1.1; its port registers keep to 0.238 ns of their mean at ss in
+  func mode (limit 0.5 ns), and to 0.457 ns in shift mode (limit 1.2 ns).
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's power is 0.23 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
+- The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
 - CI is over its aim of 30 minutes (39.5 minutes at ec74544): in the top's routed repair one to three data
   nets stay over the repair's 0.42 ns bound after every round from the third, so the rounds run to their
   limit of ten, and each detailed route of the stage took about 100 s in the fifth run against about 65 s
