@@ -136,11 +136,10 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of ec74544, with an empty
-HOME and build folder, in 39.5 minutes (2,372 s) at the pinned thread count, alone on the machine, **over
-its aim of 30 minutes**; the top's flow took 1,440 s of it, with all ten rounds of its routed repair and
-the diode's re-route after them (24.3 minutes and 623 s for the top's flow at 62b4c9e, with seven
-rounds).
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 55eb595, with an empty
+HOME and build folder, in 28.5 minutes (1,709 s) at the pinned thread count, alone on the machine, within
+its aim of 30 minutes; the top's flow took 832 s of it, with four rounds of its routed repair and the
+diode's re-route after them (39.5 minutes and 1,440 s for the top's flow at ec74544, with ten rounds).
 
 Open, weak or estimated:
 
@@ -163,10 +162,9 @@ Open, weak or estimated:
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
 - The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
-- CI is over its aim of 30 minutes (39.5 minutes at ec74544): in the top's routed repair one to three data
-  nets stay over the repair's 0.42 ns bound after every round from the third, so the rounds run to their
-  limit of ten, and each detailed route of the stage took about 100 s in the fifth run against about 65 s
-  in the fourth.
+- CI takes 28.5 minutes against its aim of 30, a margin of 1.5 minutes; the top's flow is 832 s of it.
+  The detailed routes of the top's four repair rounds took 135, 134, 304 and 103 s in the sixth run (3 to
+  178 s a round in the fourth); why the third round's route takes longest was not examined.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
