@@ -3,17 +3,15 @@
 CI_OUT = $(BUILD)/ci
 CI_CORES ?= 8
 
-CI_STEPS := \
-  bench-zrf_quad bench-zrf_top exceptions \
-  mutants-zrf_quad mutants-zrf_top \
-  flow-zrf_quad flow-zrf_top \
-  flow-check-zrf_quad flow-check-zrf_top \
-  equiv-zrf_quad equiv-zrf_top \
-  early-zrf_quad early-zrf_top \
-  floorplan-zrf_quad floorplan-zrf_top
+# Two lanes side by side: the benches and mutants (sign-off's simulation, CI_CORES jobs) and the flow
+# (THREADS threads) with the checks of its layouts; then the steps that read both levels' placement. The
+# flow repeats exactly at its thread count whatever else runs; the two lanes take 8 + 6 cores.
+CI_SIM_LANE := bench-zrf_quad bench-zrf_top exceptions mutants-zrf_quad mutants-zrf_top
+CI_FLOW_LANE := flow-zrf_quad flow-zrf_top flow-check-zrf_quad flow-check-zrf_top equiv-zrf_quad equiv-zrf_top
+CI_LAST := early-zrf_quad early-zrf_top floorplan-zrf_quad floorplan-zrf_top
 
 ci:
-	@BUILD=$(BUILD) scripts/ci_steps $(CI_STEPS)
+	@BUILD=$(BUILD) scripts/ci_steps "$(CI_SIM_LANE)" "$(CI_FLOW_LANE)" then "$(CI_LAST)"
 
 # a step that needs an earlier one to have passed
 ci_needs = test -f $(CI_OUT)/$(1).passed || { echo "not run: $(1) did not pass"; exit 1; }

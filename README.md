@@ -191,7 +191,7 @@ PDK is read in place from `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, exception assertions and mutants at both levels, the flow at full size through routing with its checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, exception assertions and mutants at both levels, side by side with the flow at full size through routing with its checks and equivalence; then early sign-off and the floorplan check |
 | `make views DESIGN=zrf_quad` | the quad from RTL to GDS and its LEF and Liberty views |
 | `make views DESIGN=zrf_top` | the top from RTL to GDS and its LEF and Liberty views |
 | `make release-trial` | a change of the release in metal (1.3 by default) on a scratch copy of the finished top, its frozen check and an ID read on its netlist |
