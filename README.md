@@ -136,10 +136,12 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 55eb595, with an empty
-HOME and build folder, in 28.5 minutes (1,709 s) at the pinned thread count, alone on the machine, within
-its aim of 30 minutes; the top's flow took 832 s of it, with four rounds of its routed repair and the
-diode's re-route after them (39.5 minutes and 1,440 s for the top's flow at ec74544, with ten rounds).
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 62881d5, with an empty
+HOME and build folder, in 17.7 minutes (1,061 s) at the pinned thread count, alone on the machine, within
+its aim of 30 minutes. Its flow lane (the top's flow 866 s) ran beside the benches and mutants and gave
+the sixth release 1.2 run's layouts byte for byte (the finished DEF of both levels and the top's netlist
+compared). Run one step after another, CI took 28.5 minutes at 55eb595, and 39.5 minutes at ec74544 while
+the top's routed repair ran ten rounds.
 
 Open, weak or estimated:
 
@@ -162,9 +164,9 @@ Open, weak or estimated:
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
 - The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
-- CI takes 28.5 minutes against its aim of 30, a margin of 1.5 minutes; the top's flow is 832 s of it.
-  The detailed routes of the top's four repair rounds took 135, 134, 304 and 103 s in the sixth run (3 to
-  178 s a round in the fourth); why the third round's route takes longest was not examined.
+- The top's flow is most of CI's time (866 s of 1,061 s). The detailed routes of the top's four repair
+  rounds took 135, 134, 304 and 103 s in the sixth run (3 to 178 s a round in the fourth); why the third
+  round's route takes longest was not examined.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
