@@ -79,6 +79,55 @@ net that held the fifth run's rounds to their limit). Sign-off's 0.5 ns limit ho
 the electrical check. The antenna repair had put one load gate on a clock net
 (``clock_trunk_spine_west_4_out``), which became a diode after the rounds, as in the fifth run.
 
+Release 1.1 against 1.2
+-----------------------
+
+The 1.1 column is from the release 1.1 record and the clock tree record (as in the third run's record);
+the quad's figures of this run are those of its layout since the third run. Insertion is the late arrival
+at ss with the mission derates, from the core_clk pin; levels and stages are the clock report's.
+
+====================================  ========================  ====================================
+figure                                release 1.1               release 1.2, this run (57c92ad)
+====================================  ========================  ====================================
+quad clock_latency_ns                 2.458                     1.942
+quad insertion at ss in flat timing   not recorded              4.436 / 4.656 / 4.904
+(min / mean / max)
+quad skew (sign-off)                  0.123 ns                  0.298 ns
+quad clock-pin slew, typical          121 ps                    138 ps (clock report 139 ps)
+quad clock power, power               2.514, 9.505 mW           2.817, 9.799 mW (goals missed)
+quad setup, hold                      +0.727, +0.109 ns         +0.696, +0.147 ns
+quad tree stages, levels in the quad  not recorded              278 (5 delay cells, 36 named),
+                                                                3 to 6 (3.5 mean)
+quad cell area, utilization           not recorded              177,012 um2, 71.7%
+top clock_latency_ns                  7.33                      4.623
+top registers at ss                   6.66 / 6.905 / 7.15       4.047 / 4.635 / 5.050
+(min / mean / max)
+top register skew                     0.481 ns                  1.003 ns (sign-off 0.955)
+top levels below the mux              15 to 19                  7 to 12 (9.1 mean)
+core tree stages                      1,078                     859 (58 clock delay cells,
+                                                                147 named)
+top clock wire                        112,643 um                114,006 um
+top clock-pin slew, typical           123 ps                    131 ps
+top port skew (func, core_clk)        not recorded              0.238 ns (limit 0.5)
+top port skew (shift, scan_clk)       not recorded              0.457 ns (limit 1.2)
+top clock power                       16.14 mW                  14.61 mW
+top power                             219.55 mW                 219.31 mW (171.80 mW of it in
+                                                                the SRAMs and quads, an estimate)
+top setup, hold                       +0.857, +0.096 ns         +0.530, +0.076 ns
+static IR drop, top                   1.298%                    1.296%
+top cell area, utilization            315,880 um2, 60.72%       320,292 um2, 60.8%
+flat slew of the trees at ss          not recorded              0.425 ns (none over 0.5)
+====================================  ========================  ====================================
+
+Flat timing, release 1.1 against this run, in ns: func and bist at ss setup +0.856 against +0.529, hold
++0.265 against +0.372; at ff setup +3.620 against +3.549, hold +0.109 (func) and +0.096 (bist) against
++0.083 and +0.076; shift at ss setup +18.301 against +18.011, at ff hold +0.096 against +0.076.
+
+Against the estimates: the clock tree record estimated, from the west pin, a balanced tree of about 718
+buffers with the top's registers near 6.0 ns, and the plan of this release expected the mean top register
+near 4.7 ns from the gap of the clock pins. This run gives 4.635 ns with 859 stages, of which the
+branches' delay cells and repeaters and the gate copies are what the estimate did not count.
+
 Release change in metal
 -----------------------
 
