@@ -165,8 +165,12 @@ Open, weak or estimated:
   this run.
 - The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
 - The top's flow is most of CI's time (866 s of 1,061 s). The detailed routes of the top's four repair
-  rounds took 135, 134, 304 and 103 s in the sixth run (3 to 178 s a round in the fourth); why the third
-  round's route takes longest was not examined.
+  rounds took 135, 134, 304 and 103 s in the sixth run (3 to 178 s a round in the fourth). Each round's
+  incremental global route left overflow (3,308, 1,384, 141 and 18 in rounds 1 to 4, read from the flow
+  log) for the detailed router to clear; in the third round it began from 445 violations and took 32
+  iterations, its count rising again from 86 to 298 and 361 before it cleared, against 23 iterations from
+  5,016 in the first. The routed top has no violation (sign-off's routing check), but where that overflow
+  sits was not examined.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
