@@ -135,6 +135,8 @@ $(BUILD)/%/views.done: $(BUILD)/%/08_finish.odb
 	  DESIGN=$* STAGE=views CORNER=$$corner $(PNR_RUN) flow/lib/stage.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
 	    || { tail -40 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	done
+	@python3 scripts/view_corners.py $(foreach corner,slow typical fast,$(BUILD)/$*/$*_$(corner).lib) \
+	  > $(BUILD)/$*/logs/view_corners.log 2>&1 || { cat $(BUILD)/$*/logs/view_corners.log; exit 1; }
 	@touch $@
 
 # shortcuts for DESIGN

@@ -100,6 +100,12 @@ Release 1.2, commit 57c92ad, run recorded in the commits after it. Not signed of
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
   typical: the worst tree pin timed flat is 0.425 ns at ss against the top's 0.5 ns (0.937 ns in the
   second run, before the quad's routed repair took in the gates' outputs).
+- Each level's timing views are written one corner to a session, so that the fast view cannot take the
+  slow corner's delays, and `make views` fails where a clock-to-output arc is not shorter at typical than
+  at ss and at ff than at typical (`scripts/view_corners.py`, seen to fail on the slow view given as the
+  fast one). In the sixth run's views the fast arcs are at most 0.345 (quad) and 0.351 (top) of the slow
+  ones; a fast quad view written with the slow and fast corners loaded, naming the fast corner, came out
+  the same.
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
   layout: bit 0 moved, no antenna violation added, the frozen check with base layers passed and the ID read
