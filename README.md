@@ -178,7 +178,7 @@ Open, weak or estimated:
   5,016 in the first. The routed top has no violation (sign-off's routing check). The router's incremental
   global route names its tightest area in round 1 in the 39 um channel between quads 1 and 2 (1,904.4,
   841.8 um) and in round 2 at quad 1's east edge beside it (1,849.2, 910.8 um), and names none in rounds 3
-  and 4 (sixth run's flow log). The finished top holds 251 cells in that channel beside the quads, 214 of
+  and 4 (sixth run's flow log). The finished top has 249 cells placed in that channel beside the quads, 214 of
   them data buffers, against the channel's 39 um width; where round 3's detailed-route violations sat was
   not examined, since the flow keeps no database of the rounds.
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
