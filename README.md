@@ -142,11 +142,11 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 62881d5, with an empty
-HOME and build folder, in 17.7 minutes (1,061 s) at the pinned thread count, alone on the machine, within
-its aim of 30 minutes. Its flow lane (the top's flow 866 s) ran beside the benches and mutants and gave
-the sixth release 1.2 run's layouts byte for byte (the finished DEF of both levels and the top's netlist
-compared). Run one step after another, CI took 28.5 minutes at 55eb595, and 39.5 minutes at ec74544 while
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of df79e70, with an empty
+HOME and build folder, in 18.5 minutes (1,107 s) at the pinned thread count, alone on the machine, within
+its aim of 30 minutes (17.7 minutes at 62881d5). Its flow lane (the top's flow 909 s) ran beside the
+benches and mutants, passed the view corner check on the quad's views, and gave the sixth release 1.2
+run's layouts byte for byte (the finished DEF of both levels and the top's netlist compared). Run one step after another, CI took 28.5 minutes at 55eb595, and 39.5 minutes at ec74544 while
 the top's routed repair ran ten rounds.
 
 Open, weak or estimated:
