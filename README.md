@@ -104,8 +104,8 @@ Release 1.2, commit 57c92ad, run recorded in the commits after it. Not signed of
   slow corner's delays, and `make views` fails where a clock-to-output arc is not shorter at typical than
   at ss and at ff than at typical (`scripts/view_corners.py`, seen to fail on the slow view given as the
   fast one). In the sixth run's views the fast arcs are at most 0.345 (quad) and 0.351 (top) of the slow
-  ones; a fast quad view written with the slow and fast corners loaded, naming the fast corner, came out
-  the same.
+  ones; in a one-off trial on the sixth run's quad, a fast view written with the slow and fast corners
+  loaded, naming the fast corner, came out the same (no script of it is kept).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
   layout: bit 0 moved, no antenna violation added, the frozen check with base layers passed and the ID read
@@ -170,7 +170,7 @@ Open, weak or estimated:
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
 - The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
-- The top's flow is most of CI's time (866 s of 1,061 s). The detailed routes of the top's four repair
+- The top's flow is most of CI's time (909 s of 1,107 s at df79e70). The detailed routes of the top's four repair
   rounds took 135, 134, 304 and 103 s in the sixth run (3 to 178 s a round in the fourth). Each round's
   incremental global route left overflow (3,308, 1,384, 141 and 18 in rounds 1 to 4, read from the flow
   log) for the detailed router to clear; in the third round it began from 445 violations and took 32
