@@ -87,16 +87,7 @@ proc drive_pins {master name input output input_net pins} {
   return $inst
 }
 
-proc group_of {name} {
-  foreach {group pattern} $::flow(clock_groups) {
-    if {[regexp $pattern $name]} {
-      return $group
-    }
-  }
-  error "clock tree: $name is in no group of flow(clock_groups)"
-}
-
-# sinks by group, the clock gates apart
+# sinks: the clock gates apart from the registers
 set gates {}
 set free {}
 foreach iterm [$clock_net getITerms] {
@@ -104,11 +95,10 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  set name [plain_name $inst]
   if {[string match $flow(clock_gate_cells) [[$inst getMaster] getName]]} {
-    dict lappend gates [group_of $name] $inst
+    lappend gates $inst
   } else {
-    dict lappend free [group_of $name] [pin_point $iterm]
+    lappend free [pin_point $iterm]
   }
 }
 
@@ -117,65 +107,61 @@ with_clock_cells {
   # copies share the gate's enable and test enable, and the first part keeps the gate itself.
   set tap_loads {}
   set leaf_count 0
-  dict for {group members} $gates {
-    foreach gate $members {
-      set gated [[$gate findITerm GCLK] getNet]
-      set sinks [lmap iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        pin_point $iterm
-      }]
-      set leaves {}
-      foreach part [clusters $sinks $flow(clock_leaf_sinks) $flow(clock_leaf_load) $flow(clock_sink_load)] {
-        set leaf [drive_pins [leaf_buffer $part] clock_leaf_$leaf_count A X $gated [lmap point $part { lindex $point 2 }]]
-        lappend leaves [pin_point [$leaf findITerm A]]
-        incr leaf_count
-      }
-      set copy 0
-      foreach part [clusters $leaves $flow(clock_gate_leaves) $flow(clock_gate_span)] {
-        if {$copy == 0} {
-          set driver $gate
-        } else {
-          set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
-          set part_net [clock_net "[$gated getName]_copy_$copy"]
-          foreach pin {CLK GATE SCE} {
-            [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-          }
-          [$driver findITerm GCLK] connect $part_net
-          foreach point $part {
-            [lindex $point 2] disconnect
-            [lindex $point 2] connect $part_net
-          }
-        }
-        place_at $driver [centre $part]
-        dict lappend tap_loads $group [pin_point [$driver findITerm CLK]]
-        incr copy
-      }
-    }
-  }
-
-  # registers without a gate: a delay cell in place of the gate keeps them level with the gated ones
-  set delay_count 0
-  dict for {group sinks} $free {
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      pin_point $iterm
+    }]
     set leaves {}
     foreach part [clusters $sinks $flow(clock_leaf_sinks) $flow(clock_leaf_load) $flow(clock_sink_load)] {
-      set leaf [drive_pins [leaf_buffer $part] clock_leaf_$leaf_count A X $clock_net [lmap point $part { lindex $point 2 }]]
+      set leaf [drive_pins [leaf_buffer $part] clock_leaf_$leaf_count A X $gated [lmap point $part { lindex $point 2 }]]
       lappend leaves [pin_point [$leaf findITerm A]]
       incr leaf_count
     }
+    set copy 0
     foreach part [clusters $leaves $flow(clock_gate_leaves) $flow(clock_gate_span)] {
-      set delay [drive_pins $flow(clock_delay_cell) clock_delay_$delay_count A X $clock_net [lmap point $part { lindex $point 2 }]]
-      dict lappend tap_loads $group [pin_point [$delay findITerm A]]
-      incr delay_count
+      if {$copy == 0} {
+        set driver $gate
+      } else {
+        set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
+        set part_net [clock_net "[$gated getName]_copy_$copy"]
+        foreach pin {CLK GATE SCE} {
+          [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$driver findITerm GCLK] connect $part_net
+        foreach point $part {
+          [lindex $point 2] disconnect
+          [lindex $point 2] connect $part_net
+        }
+      }
+      place_at $driver [centre $part]
+      lappend tap_loads [pin_point [$driver findITerm CLK]]
+      incr copy
     }
   }
 
-  # taps over the register groups
-  dict for {group loads} $tap_loads {
-    set index 0
-    foreach part [clusters $loads $flow(clock_tap_loads) $flow(clock_tap_span)] {
-      drive_pins $flow(clock_tap_buffer) clock_tap_${group}_$index A X $clock_net [lmap point $part { lindex $point 2 }]
-      incr index
-    }
+  # Registers without a gate, clustered by location over the whole core: a delay cell in place of the gate
+  # keeps them level with the gated ones.
+  set delay_count 0
+  set leaves {}
+  foreach part [clusters $free $flow(clock_leaf_sinks) $flow(clock_leaf_load) $flow(clock_sink_load)] {
+    set leaf [drive_pins [leaf_buffer $part] clock_leaf_$leaf_count A X $clock_net [lmap point $part { lindex $point 2 }]]
+    lappend leaves [pin_point [$leaf findITerm A]]
+    incr leaf_count
+  }
+  foreach part [clusters $leaves $flow(clock_gate_leaves) $flow(clock_gate_span)] {
+    set delay [drive_pins $flow(clock_delay_cell) clock_delay_$delay_count A X $clock_net [lmap point $part { lindex $point 2 }]]
+    lappend tap_loads [pin_point [$delay findITerm A]]
+    incr delay_count
+  }
+
+  # Taps by location over the gates and delay cells of every register group: the groups interleave across
+  # the core, and taps of a group each laid as many overlapping nets over the same area.
+  set index 0
+  foreach part [clusters $tap_loads $flow(clock_tap_loads) $flow(clock_tap_span)] {
+    drive_pins $flow(clock_tap_buffer) clock_tap_$index A X $clock_net [lmap point $part { lindex $point 2 }]
+    incr index
   }
 
   # trunk buffers between the root and the taps, each over its own part of the core
@@ -199,7 +185,7 @@ with_clock_cells {
     incr index
   }
   $clock_net setSigType CLOCK
-  puts "clock tree: $index roots, [dict size $tap_loads] groups, $delay_count delay cells, $leaf_count leaves"
+  puts "clock tree: $index roots, [llength $tap_loads] tap loads, $delay_count delay cells, $leaf_count leaves"
 }
 
 set_propagated_clock [all_clocks]

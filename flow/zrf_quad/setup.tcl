@@ -30,13 +30,6 @@ set flow(signal_estimate_layers) {met2 met3}
 set flow(clock_estimate_layers) {met3 met4}
 
 # clock tree
-set flow(clock_groups) {
-  ring {^(u_ring_gate|next_)}
-  engine_0 {^g_engine\[0\]\.u_engine\.}
-  engine_1 {^g_engine\[1\]\.u_engine\.}
-  masks_0 {^g_engine\[0\]\.u_mask_store\.}
-  masks_1 {^g_engine\[1\]\.u_mask_store\.}
-}
 set flow(clock_gate_cells) sky130_fd_sc_hd__sdlclkp_*
 set flow(clock_tap_buffer) sky130_fd_sc_hd__clkbuf_16
 set flow(clock_leaf_buffer) sky130_fd_sc_hd__clkbuf_8
