@@ -105,8 +105,9 @@ the gap between ``u_mask_q1_b`` and ``u_mask_q2_b`` on met4 to the spine and run
 along the spine on met5, between the straps of the grid. Taps of equal delay reach the four quads' clock
 pins. Branches from the trunk reach the register groups of the north and south strips, and delay cells
 balance each branch against a quad pin plus the insertion delay of the quad's timing view. The clock pins
-of each SRAM sit on the leaf of its own capture registers. Inside the quad, a root buffer at the clock pin
-drives a trunk with taps over the register groups, and the clock gates and leaf buffers follow. The port
+of each SRAM sit on the leaf of its own capture registers. Inside the quad, two root buffers at the clock
+pin drive taps laid by location over the core, and the clock gates, the delay cells and the leaf buffers
+follow. The port
 budgets count from the mean clock arrival at the block's registers, so the chip must time its side against
 that arrival, which the mode constraints give.
 

@@ -759,11 +759,14 @@ total                              2.15 ns
 =====================  ==========  =============
 
 The sign-off clock latency of the quad must not exceed 2.2 ns, which leaves
-0.05 ns over the budget. The registers fall into five groups by name: the ring
-slots, the two engines and the two mask stores. Each part of a group takes a
-clkbuf_16 tap over at most ten loads within 450 um of half perimeter, since the
-clock pins of the gates are held to the same 150 ps slew at typical as the
-registers', and taps over 570 to 760 um gave them up to 258 ps. Two root
+0.05 ns over the budget. The gates and the delay cells take clkbuf_16 taps,
+each over at most ten of them within 450 um of half perimeter, since the clock
+pins of the gates are held to the same 150 ps slew at typical as the
+registers', and taps over 570 to 760 um gave them up to 258 ps. The taps are
+drawn by location over the whole core, not by register group: the ring slots,
+the two engines and the two mask stores interleave across the quad, and taps
+drawn for each group apart laid overlapping nets over the same area (11 taps
+and 2.82 mW of clock power, against 6 taps and 2.47 mW by location). Two root
 buffers stand at the ``core_clk`` pin, each over the taps of its own half of
 the core, because one root over all the taps (724 um) made the tree 0.28 ns
 slower.
@@ -774,7 +777,8 @@ mask store is too slow for the budget, and copies over twelve leaves reached
 0.8 ns of slew at ss once routed. The copies share the gate's enable and test
 enable, and the equivalence check of the quad proves them. The 674 registers
 without a gate hang from delay cells that stand in for the gate, so that they
-arrive with the gated registers.
+arrive with the gated registers; their leaves, too, are drawn by location over
+the whole core.
 
 A leaf drives at most 24 registers. Its load is bounded by its half perimeter
 plus 20 um for each register, at most 540 um. A leaf of 23 registers over

@@ -3,8 +3,8 @@ Quad clock power: where it goes, and four more trees
 
 The quad's power goals are open in the third release 1.2 run (9.799 mW, clock 2.817 mW, against release
 1.1's 9.505 and 2.514 mW). This record splits the adopted tree's clock power by level and rate, and
-lays out four trees that the split suggested. None of them is adopted; the flow stays as at commit
-a1290aa.
+lays out four trees that the split suggested, none of them adopted, and a fifth, taps by location, which
+commit 168aa53 adopts and which meets both goals.
 
 Runs
 ----
@@ -98,8 +98,55 @@ sky130_fd_sc_hd__clkbuf_8, which the roots use too.
   neighbours fell, and their capacitance to ground rose by nearly as much, since the field then ends on
   the layers above and below. One tap was left at 0.261 ns at ss into a gate.
 
-What limits it
---------------
+Taps by location (adopted at commit 168aa53)
+--------------------------------------------
+
+The trials above kept the tree script's split by register group: each of the five groups (ring slots,
+two engines, two mask stores) took taps, and the registers without a gate took leaves and delay cells,
+within the group alone. The groups interleave across the quad: in the third run's layout engine 0's taps
+stood at x 215 and 534 um and engine 1's at 175, 202 and 516 um, so the groups' taps laid overlapping nets
+over the same area (3,794 um of routed tap wire on 11 taps, 1,397 um on the two roots, 2,846 um on the
+delay cells' nets, all switching on every clock, counted from the routed DEF's clock nets), and the free
+registers' leaves broke at every group edge. Commit 168aa53 draws the free registers' leaves, their delay
+cells and the taps by location over the whole core. The quad was rebuilt at 6 threads and run through
+sign-off in full; the DEF equalled that of the trial clone to the byte.
+
+==================  =======  ======  ======  =========  ======  ======  ======  ===========
+tree                latency  power   clock   port skew  skew    setup   hold    clock pins
+==================  =======  ======  ======  =========  ======  ======  ======  ===========
+by register group   1.942    9.799   2.817   0.163      0.298   +0.696  +0.147  138.1 ps
+by location         1.977    9.464   2.466   0.150      0.414   +0.730  +0.146  141.8 ps
+==================  =======  ======  ======  =========  ======  ======  ======  ===========
+
+``scripts/clock_power.py`` on that run:
+
+========  =========  ===============  =====  ========  =========  ========
+class     rate       cell             cells  internal  switching  total mW
+========  =========  ===============  =====  ========  =========  ========
+leaf      full rate  clkbuf_8            43     0.408      0.742     1.151
+tap       full rate  clkbuf_16            6     0.116      0.234     0.350
+leaf      gated      clkbuf_8           177     0.105      0.206     0.311
+delay     full rate  clkbuf_4             6     0.031      0.123     0.153
+root      full rate  clkbuf_16            2     0.039      0.092     0.131
+gate      full rate  sdlclkp_4           21     0.074      0.028     0.102
+delay     full rate  clkbuf_2            20     0.055      0.034     0.089
+delay     full rate  clkbuf_8             2     0.020      0.063     0.083
+gate      full rate  sdlclkp_2           17     0.057      0.015     0.071
+delay     full rate  clkdlybuf4s15_1      2     0.010      0.003     0.013
+delay     full rate  clkbuf_1             4     0.007      0.005     0.011
+leaf      gated      clkbuf_4             1     0.000      0.000     0.001
+all                                     301                          2.466
+========  =========  ===============  =====  ========  =========  ========
+
+The taps fell from 0.508 to 0.350 mW (6 for 11), the full-rate leaves from 1.265 to 1.151 mW (43 for
+51), the delay cells and pads from 0.406 to 0.349 mW and the roots from 0.155 to 0.131 mW; the gated
+part stayed at 0.312 mW. The routed repair resized 28 clock drivers for slew in its first round and put
+22 pads in front of drivers whose registers it had brought early (13 before), counted in the delay rows
+above. Both power goals pass, with 0.041 mW (power) and 0.048 mW (clock) to spare; the latency rose by
+0.035 ns and the skew over the registers by 0.116 ns, within the other bars.
+
+What limited the trials before
+------------------------------
 
 The full-rate part is set by the 674 registers without a gate and by how far apart they lie: a leaf takes
 at most 22 registers within a bounded span (flow(clock_leaf_sinks) and flow(clock_leaf_load), set for the
@@ -110,7 +157,7 @@ not in the tree: gating the 162 enable registers, which load only when a track c
 trk_load, high 6.2% of the time), would stop their share of the full-rate leaves and delay cells, up to
 about 0.4 mW by that share (an estimate, not run). The requirements put clock gates behind wrappers in
 the RTL, and release 1.2 allows no RTL change but the release number, so this stays for a later release.
-The goals stay on the pending list with the adopted tree's figures.
+The goals stayed on the pending list with that tree's figures, until the taps by location above.
 
 Commands
 --------
