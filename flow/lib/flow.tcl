@@ -74,8 +74,8 @@ proc keep_layers {nets layers} {
   hook_net_layers $nets $layers
 }
 
-# Nets that the routers keep within factor times the half perimeter of their pins, where the tool can be
-# told so. Their wires go, so that the next routing takes them anew.
+# Nets that the routers keep within factor times the half perimeter of their pins (a port's too), where the
+# tool can be told so. Their wires go, so that the next routing takes them anew.
 proc keep_short {nets factor} {
   if {[info commands hook_net_length] eq ""} {
     puts "FLOW: nothing keeps [llength $nets] nets short"
@@ -89,6 +89,11 @@ proc keep_short {nets factor} {
       lassign [$iterm getAvgXY] found x y
       lappend xs $x
       lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
     }
     if {[llength $xs] < 2} {
       continue

@@ -6,6 +6,22 @@ foreach {layer adjustment} $flow(route_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# A port's net is the load that the level above drives, through the timing view. A level that sets
+# flow(port_route_stretch) keeps its port nets within that many times their half perimeter: in a quad layout
+# without the bound, the net from ring_sl3[66] to its buffer 360 um along the south edge detoured to
+# 1,064 um of wire (0.214 pF at the pin, 0.091 pF in the layout before), and the top's routed repair
+# strung buffers in front of that pin round after round.
+if {[info exists flow(port_route_stretch)]} {
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend port_nets $net
+    }
+  }
+  keep_short [lsort -unique $port_nets] $flow(port_route_stretch)
+}
+
 # routes and repair on their parasitics
 global_route -congestion_report_file $flow(reports)/05_grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -92,6 +92,7 @@ set flow(setup_margin) 0.05
 set flow(hold_margin) 0.1
 
 # routing
+set flow(port_route_stretch) 1.5
 set flow(signal_layers) met1-met4
 set flow(clock_layers) met3-met4
 set flow(route_adjustments) {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
