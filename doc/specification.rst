@@ -639,6 +639,13 @@ The plan put the result pins on the east edge, but the first routed top showed
 the channels between the quads full with the wires that cross the quad row, so
 the results moved to the south edge.
 
+A quad's port net is the load that the top drives, through the quad's timing
+view, so the quad's global routing keeps each port net within 1.5 times the
+half perimeter of its pins. Without that bound, one layout routed the net from
+``ring_sl3[66]`` to its buffer, 360 um along the south edge, over 1,064 um
+(0.214 pF at the pin), and the top's routed repair strung buffers in front of
+that pin in every round.
+
 The width of the quad row sets the quad width, and the quad width sets the die.
 A first quad 700 um wide fixed a die of 3,490 um and left the top at 54% against
 its 58%, so the quad was reshaped to about 650 um wide at the same 64%, and its
