@@ -39,6 +39,10 @@ d2c7d1f, trials     zrf_top      branch ways   +0.526   0       +0.076  -       
 57c92ad, trial      zrf_top      repair        +0.530   0       +0.076  -           -      -       2026-12-27-top-eco-rounds.rst
 57c92ad, release    zrf_quad     sign-off      +0.696   0       +0.147  0           0      71.7%   2026-12-27-release-1.2-sixth-run.rst
 57c92ad, release    zrf_top      sign-off      +0.530   0       +0.076  0           0      60.8%   2026-12-27-release-1.2-sixth-run.rst
+168aa53, trial      zrf_quad     power trial   +0.730   0       +0.146  -           -      -       2026-12-26-quad-clock-power.rst
+168aa53, working    zrf_top      repair        -9.899   -12.084 +0.088  -           -      -       2026-12-27-release-1.2-seventh-run.rst
+ca6fee9, release    zrf_quad     sign-off      +0.716   0       +0.141  0           0      71.8%   2026-12-27-release-1.2-seventh-run.rst
+ca6fee9, release    zrf_top      sign-off      +0.116   0       +0.067  0           0      60.9%   2026-12-27-release-1.2-seventh-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -82,3 +86,11 @@ a partial sign-off run (record of the top's routed repair rounds). The 57c92ad r
 1.2 run, after the top's routed repair stopped counting a data net that no round can change; its rounds
 ended after the fourth. The quad's layout is that of the third run; the power goals stay open (record of
 the sixth release 1.2 run).
+
+The 168aa53 trial row is the quad with its taps drawn by location, rebuilt with a full sign-off run whose
+only failures were the two pending rows of the goals it met and the recorded power figure (record of the
+quad's clock power). The 168aa53 working row is the flow's own final report of the first top built on
+that quad, whose routed repair ran ten rounds into an input net of quad 1 that the quad had routed with
+a detour; it was not run through sign-off. The ca6fee9 rows are the seventh release 1.2 run, after the
+quad's port nets were bounded in length: both levels read SIGNOFF PASS (record of the seventh release
+1.2 run).

@@ -19,97 +19,85 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 ## Targets and results
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
-from the floorplan. It is not signed off (section Status). Every figure below comes from the sixth
-release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 57c92ad with the
-locked files beside it (record [runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst)),
-unless the row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml
---record` and `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its
-`scripts/flat_timing` and `scripts/clock_report` on the netlists and parasitics of those runs. The first
-to fifth release 1.2 runs (commits f54cd78, 65cce83, a1290aa, 5e98183 and 669adee) are recorded in
+from the floorplan. Every figure below comes from the seventh release 1.2 run, one `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit ca6fee9 with the locked files beside it (record
+[runs/2026-12-27-release-1.2-seventh-run.rst](runs/2026-12-27-release-1.2-seventh-run.rst)), unless the
+row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml --record` and
+`signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its `scripts/flat_timing`
+and `scripts/clock_report` on the netlists and parasitics of those runs. The first to sixth release 1.2
+runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee and 57c92ad) are recorded in
 [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst),
 [runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst),
 [runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst),
-[runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst) and
-[runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst); the quad's
-layout and figures are the same in the third to sixth runs.
+[runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst),
+[runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst) and
+[runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, quad | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, the power goals open | quad run |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed; levels open, since the quad is open | top run |
-| release bars | `signoff run --release` passes | **SIGNOFF FAIL** at the quad (goals: the power goals) and at the top (levels: the quad) | `--release` runs on this run's build |
-| quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.623 ns; top registers 4.047 / 4.635 / 5.050 ns at ss | top run (goal), clock report |
-| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 859 | clock report, rule 2 |
+| sign-off, quad | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | quad run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top run |
+| release bars | `signoff run --release` passes | SIGNOFF PASS at the quad (29 checks passed) and at the top (31) | `--release` runs on this run's build |
+| quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.956 ns | quad run (goal) |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.648 ns; top registers 3.994 / 4.674 / 5.117 ns at ss | top run (goal), clock report |
+| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 838 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement, data cells in the trees | none | none at either level | clock report, rules 1, 3, 4, 6 |
-| clock-pin slew at typical | 150 ps | quad 139 ps, top 131 ps | clock report, rule 5; quad run, top run |
-| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.425 ns at ss, no pin over | clock report |
-| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.696 ns | quad run |
-| hold, quad | 0.05 ns uncertainty, every corner | +0.147 ns (ff) | quad run |
-| core clock, top | as above | setup +0.530 ns | top run |
-| hold, top | as above | +0.076 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.529 ns (func and bist at ss), hold +0.076 ns (ff) | flat timing |
+| clock-pin slew at typical | 150 ps | quad 142 ps (clock report 148 ps), top 128 ps (135 ps) | quad run, top run; clock report, rule 5 |
+| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.415 ns at ss, no pin over | clock report |
+| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.716 ns | quad run |
+| hold, quad | 0.05 ns uncertainty, every corner | +0.141 ns (ff) | quad run |
+| core clock, top | as above | setup +0.116 ns | top run |
+| hold, top | as above | +0.067 ns (ff) | top run |
+| flat timing across both levels | no negative slack | setup +0.115 ns (func and bist at ss), hold +0.067 ns (ff) | flat timing |
 | data slew | 0.5 ns | no pin over | top run, quad run |
-| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.799 mW, clock 2.817 mW** | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.31 mW, clock 14.61 mW (171.8 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | 9.415 mW, clock 2.444 mW | quad run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 218.22 mW, clock 14.57 mW (170.3 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
-| quad starting utilization | 64% | 64% at floorplan, 71.7% final | quad flow, quad run |
-| top starting utilization | 58% | 58.0% at floorplan, 60.8% final | top flow, top run |
+| quad starting utilization | 64% | 64% at floorplan, 71.8% final | quad flow, floorplan checks |
+| top starting utilization | 58% | 58.0% at floorplan, 60.9% final | top flow, floorplan checks |
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.412 mm2; quad 263,424 um2 | top run, quad run (goals) |
 | channels between quads | at most 40 um | 39.10 um | floorplan checks |
-| static IR drop | quad 1.0%, top 2.0% | quad 0.021%, top 1.30% | quad run, top run |
+| static IR drop | quad 1.0%, top 2.0% | quad 0.020%, top 1.294% | quad run, top run |
 | scan chains | at most 700 flops, one domain | all 41 flush | floorplan checks, scan shift |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | quad run, top run |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 20 of 20; top 26 of 30, 18 of 20 | quad run, top run |
-| cells | about 110,000 in all | quad 13,711 synthesized, top 9,943 with quads and SRAMs as boxes (64,724 in all) | quad run, top run |
+| cells | about 110,000 in all | quad 13,711 synthesized, top 9,956 with quads and SRAMs as boxes | quad run, top run |
 | release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103 | `make release-trial` on this run's layout |
-
-A bold figure misses its limit. The quad's power goals are on `signoff/pending` with their figures and
-cause (section Status).
 
 ## Status
 
-Release 1.2, commit 57c92ad, run recorded in the commits after it. Not signed off:
+Release 1.2, commit ca6fee9, run recorded in the commits after it. Both levels read SIGNOFF PASS in that
+run, with flat timing closed in every mode at ss and ff and every project check passing:
 
-- `zrf_quad` reads SIGNOFF OPEN. Its designed tree brings the insertion delay to 1.942 ns, within the
-  2.2 ns target, and passes every check but the two power goals: the gate copies, short taps and balancing
-  delay cells that the latency needs switch on every clock, and the routed repair that holds every tree
-  pin within the top's slew limit when timed flat adds 0.14 mW of clock power against the second run.
-  Nine trees were laid out for the first release 1.2 record and eight variants of the routed repair since;
-  the one tree under 1.1's clock power (2.486 mW) left 33 clock pins over 150 ps and 0.88 ns of skew. The
-  goals stay pending with the best figure of a tree that passes the other bars of this run (2.817 mW).
-  Of that, 2.503 mW switch on every clock, for the 674 registers without a gate; four more trials on that
-  part (registers off the ports' paths left unbalanced, smaller taps, a branch level, spaced full-rate
-  nets) came out at 2.808 to 3.005 mW, and gating the 162 enable registers among them needs clock gate
-  wrappers in the RTL, which this release does not change
+- `zrf_quad` reads SIGNOFF PASS with its three goals met: latency 1.956 ns (goal 2.2 ns), power 9.415 mW
+  and clock power 2.444 mW (release 1.1: 9.505 and 2.514 mW). Its tree now draws its taps, and the leaves
+  and delay cells of the 674 registers without a gate, by location over the whole core and not by register
+  group, since the five groups interleave across the quad and their taps laid overlapping nets over the
+  same area: 6 taps for 11, 8 delay cells for 13, and clock power 2.466 mW for 2.817 mW in the trial
   ([runs/2026-12-26-quad-clock-power.rst](runs/2026-12-26-quad-clock-power.rst), `make clock-power`).
-- `zrf_top` reads SIGNOFF OPEN with every check of its own passed: setup +0.530 ns and hold +0.076 ns in
-  every mode, no slew miss, clock pins at 131 ps, latency 4.623 ns, 859 core tree stages, and power
-  219.31 mW (clock 14.61 mW) under release 1.1's 219.55 mW (16.14 mW). Its levels check is open because
-  the quad is. Against the fifth run, the top's routed repair no longer calls rounds for a data net that
-  no round can change, and ended after four rounds in place of ten (the top's flow took 943 s in place
-  of 1,362 s) with the other figures within 0.02 ns and 0.01 mW
-  ([runs/2026-12-27-top-eco-rounds.rst](runs/2026-12-27-top-eco-rounds.rst)). Against the fourth run, nine branches of the edge strips whose straight way from the trunk
-  crossed a macro go round it through the row gaps, so that no clock driver stays over the routed
-  repair's bound (one had stayed at 0.432 ns against 0.42 ns), the register skew fell from 1.127 to
-  0.955 ns and setup rose from +0.295 to +0.526 ns; the power rose by 0.33 mW
-  ([runs/2026-12-27-top-branch-ways.rst](runs/2026-12-27-top-branch-ways.rst)).
-- `signoff run --release`, run on both levels of this build after it, reads SIGNOFF FAIL at the quad on its
-  power goals and at the top on its levels check; every other check of both passed there.
+  The quad's port nets are routed within 1.5 times their half perimeter, since in the first top built on
+  the new quad one input net's detour (1,064 um of wire, 0.214 pF at the pin) drew the top's routed repair
+  into stringing buffers in front of that pin round after round, setup falling to -9.9 ns.
+- `zrf_top` reads SIGNOFF PASS: setup +0.116 ns and hold +0.067 ns in every mode, no slew miss, clock pins
+  at 128 ps, latency 4.648 ns, 838 core tree stages, and power 218.22 mW (clock 14.57 mW) under release
+  1.1's 219.55 mW (16.14 mW). Its tree scripts did not change from the sixth run; on the new quad's views
+  its setup fell from +0.530 ns and its register skew rose from 0.955 to 1.069 ns.
+- `signoff run --release`, run on both levels of this build after it, each with its own output folder,
+  reads SIGNOFF PASS at the quad (29 passed, record 15 of 15) and at the top (31 passed, levels, goals 6 of
+  6 and record 19 of 19 among them).
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
-  typical: the worst tree pin timed flat is 0.425 ns at ss against the top's 0.5 ns (0.937 ns in the
-  second run, before the quad's routed repair took in the gates' outputs).
+  typical: the worst tree pin timed flat is 0.415 ns at ss against the top's 0.5 ns.
 - Each level's timing views are written one corner to a session, so that the fast view cannot take the
   slow corner's delays, and `make views` fails where a clock-to-output arc is not shorter at typical than
   at ss and at ff than at typical (`scripts/view_corners.py`, seen to fail on the slow view given as the
-  fast one). In the sixth run's views the fast arcs are at most 0.345 (quad) and 0.351 (top) of the slow
+  fast one). In this run's views the fast arcs are at most 0.344 (quad) and 0.352 (top) of the slow
   ones; in a one-off trial on the sixth run's quad, a fast view written with the slow and fast corners
   loaded, naming the fast corner, came out the same (no script of it is kept).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
   chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
-  layout: bit 0 moved, no antenna violation added, the frozen check with base layers passed and the ID read
-  0x5A520103.
+  layout: bit 0 moved, no antenna violation added (3 nets broke the flow's antenna rule before the change,
+  none more after it), the frozen check with base layers passed and the ID read 0x5A520103.
 
 What changed from release 1.1 (commit d3c75cc):
 
@@ -119,7 +107,8 @@ What changed from release 1.1 (commit d3c75cc):
   with the core clock mux beside them ([doc/integration.rst](doc/integration.rst), section Placement and
   pins). The other pins keep their edges.
 - Both clock trees are drawn by the layout scripts (`flow/zrf_quad/clock.tcl`, `flow/zrf_top/clock.tcl`),
-  and the specification derives them (section Clock tree). At the top, a branch whose straight way from
+  and the specification derives them (section Clock tree). The quad's taps, and the leaves and delay cells
+  of its registers without a gate, are drawn by location over the whole core. At the top, a branch whose straight way from
   the trunk crosses a macro goes round it through a gap of the A or B row. Clock buffers, inverters and delay cells serve the
   trees alone, and a project check (`make clock-report`) holds the trees to the rules of this release.
 - The equivalence check compares registers one to one and takes copies of a clock gate for the gate.
@@ -128,7 +117,8 @@ What changed from release 1.1 (commit d3c75cc):
   repairs timing after slews; its data slew pass holds the tree's nets, its rounds end once no data net
   over the slew limit and no clock driver over its bound can change, and after them a load gate that the antenna repair put on a clock
   net becomes a diode. The quad's routed repair sizes or copies the clock drivers, gates included,
-  whose pins come over their bound, and pads early branches back to the quad's mean arrival. The release change in metal routes without the router's antenna cure and
+  whose pins come over their bound, and pads early branches back to the quad's mean arrival. The quad's
+  global routing keeps its port nets within 1.5 times their half perimeter. The release change in metal routes without the router's antenna cure and
   stops on any antenna violation that it adds.
 - The interface document gives the bridge's latency from an AHB address phase to the core access and back,
   measured by `tests/bridge_latency/run`, whose summary fails on any figure that the runs contradict (seen
@@ -151,36 +141,36 @@ the top's routed repair ran ten rounds.
 
 Open, weak or estimated:
 
-- The quad's power goals, as above.
+- The top's setup margin is +0.116 ns (+0.530 ns in the sixth run), on the register read path from
+  `u_mask_seq.capture0[38]` to `u_regs.bridge_rdata[6]`, whose capture clock arrives 0.56 ns before the
+  launch clock (4.265 against 4.824 ns at ss in sign-off's path). The top's register skew is 1.069 ns in sign-off and the clock report's spread at ss 3.994
+  to 5.117 ns, against 0.481 ns in release 1.1; its port registers keep to 0.331 ns of their mean at ss
+  in func mode (limit 0.5 ns), and to 0.559 ns in shift mode (limit 1.2 ns). No target bounds the skew,
+  and neither figure was worked on after this run.
 - The top's routed repair counts data slews against 0.42 ns, under the 0.5 ns limit: nets that detour
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
   The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
   or ten rounds have run, and a net that no round changes (a macro's pin or a port driving one load,
   with the same pins as after the round before) calls no more rounds. In this run the rounds ended after
-  the fourth with one such net over 0.42 ns and under sign-off's 0.5 ns: quad 1's `res_data[36]`, which
-  the quad drives from a register with no buffer, to the buffer that the repair put 55 um from the pin
-  where the rows below the quad's edge had room (0.43 ns in the flow's extraction). A net from the south strip into the middle channel, which the trunk's climb
-  shares, still detoured 1.8 mm in trials that stopped after six rounds; the margin and the round count
-  rest on the trials of this release alone.
-- The top's register skew is 0.955 ns in sign-off and 1.003 ns in the clock report at ss (4.047 to
-  5.050 ns), against 0.481 ns in release 1.1; its port registers keep to 0.238 ns of their mean at ss in
-  func mode (limit 0.5 ns), and to 0.457 ns in shift mode (limit 1.2 ns).
+  the fourth with no data net over 0.42 ns. The rounds have no guard against a round that makes setup
+  worse: on a quad whose input net had detoured (0.214 pF at the pin) the last five of ten rounds took
+  setup from +0.196 to -9.896 ns (seventh run's record). The bound on the quad's port nets removed that
+  cause; the margin and the round count rest on the trials of this release alone.
+- The quad's power goals pass with 0.090 mW (power) and 0.070 mW (clock) to spare, and its clock pins
+  reach 148 ps at typical in the clock report against 150 ps.
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's power is 0.24 mW under its goal of 219.55 mW, after the ways round the macros added 0.33 mW.
-- The top's flow is most of CI's time (909 s of 1,107 s at df79e70). The detailed routes of the top's four repair
-  rounds took 135, 134, 304 and 103 s in the sixth run (3 to 178 s a round in the fourth). Each round's
-  incremental global route left overflow (3,308, 1,384, 141 and 18 in rounds 1 to 4, read from the flow
-  log) for the detailed router to clear; in the third round it began from 445 violations and took 32
-  iterations, its count rising again from 86 to 298 and 361 before it cleared, against 23 iterations from
-  5,016 in the first. The routed top has no violation (sign-off's routing check). The router's incremental
-  global route names its tightest area in round 1 in the 39 um channel between quads 1 and 2 (1,904.4,
-  841.8 um) and in round 2 at quad 1's east edge beside it (1,849.2, 910.8 um), and names none in rounds 3
-  and 4 (sixth run's flow log). The finished top has 249 cells placed in that channel beside the quads, 214 of
-  them data buffers, against the channel's 39 um width; where round 3's detailed-route violations sat was
-  not examined, since the flow keeps no database of the rounds.
+- The top's flow is most of CI's time (909 s of 1,107 s at df79e70, before this run; 535 s in this run).
+  In the sixth run the detailed routes of the top's four repair rounds took 135, 134, 304 and 103 s, and
+  each round's incremental global route left overflow for the detailed router to clear (3,308, 1,384, 141
+  and 18 in rounds 1 to 4; 2,739, 474, 122 and 21 in this run, read from the flow logs). The router's
+  incremental global route named its tightest area in the sixth run's round 1 in the 39 um channel
+  between quads 1 and 2 (1,904.4, 841.8 um) and in round 2 at quad 1's east edge beside it (1,849.2,
+  910.8 um); the sixth run's finished top had 249 cells in that channel, 214 of them data buffers. Where
+  the rounds' detailed-route violations sat was not examined, since the flow keeps no database of the
+  rounds. The routed top has no violation (sign-off's routing check).
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
