@@ -132,12 +132,13 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of df79e70, with an empty
-HOME and build folder, in 18.5 minutes (1,107 s) at the pinned thread count, alone on the machine, within
-its aim of 30 minutes (17.7 minutes at 62881d5). Its flow lane (the top's flow 909 s) ran beside the
-benches and mutants, passed the view corner check on the quad's views, and gave the sixth release 1.2
-run's layouts byte for byte (the finished DEF of both levels and the top's netlist compared). Run one step after another, CI took 28.5 minutes at 55eb595, and 39.5 minutes at ec74544 while
-the top's routed repair ran ten rounds.
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of cb2868a, with an empty
+HOME and build folder, in 12.4 minutes (744 s) at the pinned thread count, alone on the machine, within
+its aim of 30 minutes (18.5 minutes at df79e70, before the top's flow shortened). Its flow lane (the top's
+flow 477 s) ran beside the benches and mutants, passed the view corner check on the quad's views, and gave
+the seventh release 1.2 run's layouts byte for byte (the finished DEF and netlist of both levels
+compared). Run one step after another, CI took 28.5 minutes at 55eb595, and 39.5 minutes at ec74544
+while the top's routed repair ran ten rounds.
 
 Open, weak or estimated:
 
@@ -162,7 +163,7 @@ Open, weak or estimated:
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's flow is most of CI's time (909 s of 1,107 s at df79e70, before this run; 535 s in this run).
+- The top's flow is most of CI's time (477 s of 744 s at cb2868a; 535 s in the seventh release run).
   In the sixth run the detailed routes of the top's four repair rounds took 135, 134, 304 and 103 s, and
   each round's incremental global route left overflow for the detailed router to clear (3,308, 1,384, 141
   and 18 in rounds 1 to 4; 2,739, 474, 122 and 21 in this run, read from the flow logs). The router's
