@@ -69,9 +69,15 @@ Findings
      - medium
      - The fabric state machine read the asynchronous core reset flag directly,
        so WAIT (01) could resolve to DONE (11) and return OKAY with stale data.
-     - The raw core reset clears only the request flop asynchronously. The state
-       machine and ``ahb_hresp`` read it through a two-flop synchronizer, and
-       the minimum core reset length covers those cycles.
+     - The raw core reset clears only the request flop asynchronously, and the
+       fabric reads it through a two-flop synchronizer that resets to 1: the
+       flag rises with the reset and falls only through both flops, and the
+       minimum core reset length covers those cycles. The state machine reads
+       the flag, and ``ahb_hresp`` follows the state alone. A flag that rises
+       within setup time of a fabric edge in WAIT_ACK, with the acknowledge
+       seen, can leave RESPOND, ERROR, PENDING or WAIT_ACK; each ends the
+       transfer with ERROR or with the response and data that the core had
+       already returned (specification, section Clocks and resets).
      - ``+test=resets``, and the sign-off crossings check
    * - DR-7
      - medium
@@ -232,10 +238,13 @@ given with its fix and the run that covers it.
        it, no frame starts, so intake begins at a+31 and the tracks are
        ignored. The documents give both outcomes.
      - The specification now judges each ``hit_sof`` by RUN in its own cycle, so the ``hit_sof`` at a+15 starts a frame and aborts the finishing one, which is what the intake logic does.
-     - ``+test=run_again``. At every clock phase that it tried, two chained CTRL
-       writes set RUN again 15 to 17 cycles after the clear, so no ``hit_sof``
-       can come between the set and word 15. The run covers the frame that
-       finishes and a ``hit_sof`` in the last cycle before the set.
+     - ``+test=run_again``. At the nominal periods and every clock phase that
+       it tried, two chained CTRL writes set RUN again 15 to 17 cycles after
+       the clear, so no ``hit_sof`` can come between the set and word 15. The
+       run covers the frame that finishes and a ``hit_sof`` in the last cycle
+       before the set. With core_clk at 13 to 15 ns, within its rated range,
+       the two writes act about ten core cycles apart, so the aborting case can
+       be driven at the ports; no bench of the project runs those periods.
    * - DR-19
      - low
      - The quad's ``scan_in`` and ``scan_out`` budgets are 5.0 ns on its clock

@@ -91,15 +91,18 @@ ca6fee9), so about 1.7% of the 3% is unused at that power. Those figures are est
 Clocks
 ------
 
-============  =====  ========  ==============================  =================================================
-clock         edge   period    tree root                       drives
-============  =====  ========  ==============================  =================================================
-``core_clk``  south  9.433 ns  output of ``u_core_clock_mux``  core logic, SRAM clocks, the quads' ``core_clk``
-``fab_clk``   north  20 ns     output of ``u_fab_clock_mux``   AHB slave and the fabric side of the bridge
-``scan_clk``  south  40 ns     both muxes, in ``test_mode``    both trees
-============  =====  ========  ==============================  =================================================
+============  =====  ===============  ==============================  =================================================
+clock         edge   period           tree root                       drives
+============  =====  ===============  ==============================  =================================================
+``core_clk``  south  9.433 ns, at     output of ``u_core_clock_mux``  core logic, SRAM clocks, the quads' ``core_clk``
+                     most 15 ns
+``fab_clk``   north  20 ns or longer  output of ``u_fab_clock_mux``   AHB slave and the fabric side of the bridge
+``scan_clk``  south  40 ns            both muxes, in ``test_mode``    both trees
+============  =====  ===============  ==============================  =================================================
 
-``fab_clk`` is asynchronous to ``core_clk``. Each root mux stands beside its clock pin, so that the tree
+``fab_clk`` is asynchronous to ``core_clk``. ``core_clk`` may run no slower than 15 ns and ``fab_clk`` no
+faster than 20 ns, and ``fab_clk`` may stop while no transfer is in progress (specification, section Clocks
+and resets). Each root mux stands beside its clock pin, so that the tree
 starts at the edge. Both trees are designed from the floorplan. The core tree climbs from its root through
 the gap between ``u_mask_q1_b`` and ``u_mask_q2_b`` on met4 to the spine and runs from there both ways
 along the spine on met5, between the straps of the grid. Taps of equal delay reach the four quads' clock

@@ -17,7 +17,7 @@ input delay for an input and output delay for an output, at ss, 1.60 V, 100 C.
 ======================  ===  =====  ==============  =====  ==================================
 port                    dir  width  clock           edge   budget
 ======================  ===  =====  ==============  =====  ==================================
-``core_clk``            in   1                      south  9.433 ns period
+``core_clk``            in   1                      south  9.433 ns period, at most 15 ns
 ``core_rst_n``          in   1      asynchronous    west   none
 ``hit_sof``             in   1      core_clk        west   input 4.2 ns
 ``hit_data``            in   58     core_clk        west   input 4.2 ns
@@ -25,7 +25,7 @@ port                    dir  width  clock           edge   budget
 ``trk_data``            in   22     core_clk        west   input 3.8 ns
 ``res_valid``           out  1      core_clk        east   output 4.7 ns
 ``res_data``            out  22     core_clk        east   output 4.7 ns
-``fab_clk``             in   1                      north  20 ns period, asynchronous
+``fab_clk``             in   1                      north  20 ns period or longer, asynchronous
 ``fab_rst_n``           in   1      fab_clk         north  input 8 ns (recovery, removal)
 ``ahb_hsel``            in   1      fab_clk         north  input 8 ns
 ``ahb_haddr``           in   16     fab_clk         north  input 8 ns
@@ -381,7 +381,8 @@ Responses
 
 The synchronized core reset flag is set while the core is in reset and shortly
 after, as the specification, section Resets, describes. A transfer whose wait
-states have all passed with the flag clear keeps its response.
+states have all passed with the flag clear keeps its response. A core reset
+that falls within setup time of the response edge can leave either response.
 
 Registers
 ---------
@@ -442,7 +443,14 @@ write-one register (wo-1) acts on a write of 1 and reads 0.
 
 * STATUS.IDLE is set when no frame is in progress, the quads and the result
   serializer are empty, the mask sequencer is idle and BIST is not busy. It
-  reads 1 after a core reset, since nothing is then in progress.
+  reads 1 after a core reset, since nothing is then in progress. With nothing
+  else in progress, a ``hit_sof`` in cycle s that starts a frame makes IDLE
+  read 0 from cycle s+2. IDLE reads 1 again from the cycle after the frame's
+  last result is on the pins, or, for a frame without results, from cycle w+10,
+  where cycle w holds the frame's last word. After a ``hit_sof`` in cycle t that
+  aborts a frame finishing with RUN clear, IDLE reads 0 up to cycle t+2 and 1
+  from cycle t+4 at the latest, or from cycle t+3 when no mask read was in
+  flight.
 * STATUS.BIST_BUSY is set from the START write until the last compare of a run.
   It clears IDLE.
 * STATUS.BIST_DONE reads the done flag of the BIST controller masked by the
@@ -585,17 +593,26 @@ resource, or says that their order is free.
    * - Fabric reset during an AHB transfer
      - A write may be done or not done, and no other word or register is
        touched. A read is abandoned. A table access that the core has started
-       is finished without an acknowledge. A transfer right after the reset
-       ends gets wait states until the core has dropped the acknowledge of the
-       old handshake, and then its normal response.
+       is finished without an acknowledge, unless the request falls in the
+       last two core cycles of the access: the core then still gives a short
+       acknowledge, which at the rated clocks drops before a transfer after the
+       reset can sample it (specification, section Clocks and resets). A
+       transfer right after the reset ends gets wait states until the core has
+       dropped the acknowledge of the old handshake, and then its normal
+       response.
    * - Both resets together
      - Both effects. After both have ended, a transfer gets ERROR when the
        synchronized core reset flag is still set in one of its wait states, and
        its normal response otherwise.
    * - Counter increment and AHB read of the count
-     - The read returns the count held at the core edge that samples it. An
-       increment at that edge shows in the next read. Several drops in one cycle
-       are added at once.
+     - The read returns the count held in the core cycle that ends at its
+       access edge (section Latency). An increment at that edge shows in the
+       next read. Several drops in one cycle are added at once. A track dropped
+       on the pins in cycle t because its quadrant is full is in DROP_COUNT from
+       cycle t+4, and so are the tracks that an aborting ``hit_sof`` in cycle t
+       drops. That abort is in ABORT_COUNT from cycle t+3. The tracks dropped by
+       a CTRL write that clears RUN at access edge k, the edge that ends cycle
+       k, are in DROP_COUNT from cycle k+4.
    * - Port 1 read of a word that port 0 writes in the same cycle
      - Never issued by the design. AHB writes happen only when no trigger read
        is issued, and BIST issues one operation a cycle, and a read and a write

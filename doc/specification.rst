@@ -445,9 +445,10 @@ Clocks and resets
 ===========  =========  ===============  =================================================
 clock        pin edge   period           drives
 ===========  =========  ===============  =================================================
-core_clk     south      9.433 ns         the core logic, the macros' ``clk0`` and ``clk1``,
-                                         the quads' ``core_clk``
-fab_clk      north      20 ns,           the AHB slave and the fabric side of the bridge
+core_clk     south      9.433 ns, at     the core logic, the macros' ``clk0`` and ``clk1``,
+                        most 15 ns       the quads' ``core_clk``
+fab_clk      north      20 ns or         the AHB slave and the fabric side of the bridge
+                        longer,
                         asynchronous
 scan_clk     south      40 ns            both clock trees in ``test_mode``
 ===========  =========  ===============  =================================================
@@ -480,15 +481,33 @@ synchronized acknowledge.
 Apart from the synchronizers, only the request flop (fabric) and the
 acknowledge flop (core) of the bridge are reset, so neither reset can change a
 payload that the other side may be capturing. The raw ``core_rst_n`` clears the
-request flop asynchronously and sets a two-flop synchronizer in the fabric
-domain, and only that synchronized flag reaches the fabric state machine and
-``ahb_hresp``. While it is set every transfer gets ERROR, and one that is
-waiting for the core ends with ERROR. ``fab_rst_n`` sets the acknowledge
-synchronizer to 1, so after a fabric reset a new request waits until the core
-has dropped any acknowledge that it still holds. A request can also fall while
-the core is in a table access, which only a fabric reset causes. The core then
-finishes the access and gives no acknowledge, because the fabric may already
-have a new request waiting.
+request flop asynchronously and resets the fabric's core reset flag
+(``u_core_reset_sync``, a two-flop synchronizer that resets to 1). The flag
+therefore rises as soon as the reset falls, asynchronously to fab_clk, and only
+its fall, at the release, passes through the two flops. It feeds the fabric
+state machine, and ``ahb_hresp`` follows the state alone. While the flag is set
+every transfer gets ERROR, and one that is waiting for the core ends with
+ERROR. Each choice of the state machine on the flag is between two codes one
+bit apart, except in WAIT_ACK with the acknowledge seen, where it chooses
+between RESPOND (3'b111) and ERROR (3'b100). A flag that rises within setup
+time of that edge can leave 3'b111, 3'b100, 3'b110 (PENDING) or 3'b101
+(WAIT_ACK), and no other code. The response and read data registers load at
+that edge whatever the flag, and each of the four codes ends the transfer
+either with ERROR or with the response and data that the core had already
+returned. ``fab_rst_n`` sets the acknowledge synchronizer to 1, so after a
+fabric reset a new request waits until the core has dropped any acknowledge
+that it still holds. A request can also fall while the core is in a table
+access, which only a fabric reset causes. The core sees the request through its
+synchronizer two core cycles late, so it finishes the access and gives no
+acknowledge, unless the request fell in the last two core cycles of the access:
+the core then still gives a short acknowledge. The first fabric edge that can
+take a transfer after a fabric reset comes at least 32 ns after the reset falls
+(20 ns of reset, plus one fab_clk period, less the 8 ns release budget of
+``fab_rst_n``), so core_clk may be no slower than 15 ns and fab_clk no faster
+than 20 ns: two core periods then end before that edge, and the short
+acknowledge has dropped before a transfer after the reset can sample it.
+fab_clk may stop while no transfer is in progress. When it runs again, a new
+transfer waits in PENDING until the acknowledge synchronizer reads low.
 
 Resets
 ~~~~~~

@@ -22,8 +22,12 @@ module zrf_ahb (
   input  logic        bridge_error
 );
 
-  // The core reset flag can rise at any time. Each choice that depends on it is
-  // between two codes one bit apart, so a late edge still gives a legal state.
+  // The core reset flag rises with the raw core reset, at any time, and falls
+  // through the synchronizer. Each choice that depends on it is between two
+  // codes one bit apart, except in WAIT_ACK with ack_sync high, where it is
+  // between RESPOND (3'b111) and ERROR (3'b100). A late edge there can give
+  // 3'b111, 3'b100, 3'b110 or 3'b101, and each ends the transfer with ERROR or
+  // with the response and data that the core had already returned.
   typedef enum logic [2:0] {
     IDLE      = 3'b000,
     DATA      = 3'b010,

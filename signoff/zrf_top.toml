@@ -71,7 +71,7 @@ reason = "the raw core reset clears the request flop, whose data input stays low
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
-reason = "the core reset is asserted at any time and released through the core reset synchronizer and the fabric's reset flag synchronizer"
+reason = "the core reset is asserted at any time and released through the core reset synchronizer and the fabric's reset flag synchronizer; its assertion sets that flag at once, asynchronously to fab_clk, and each state that a late flag can leave in the fabric state machine (RESPOND, ERROR, PENDING or WAIT_ACK, from WAIT_ACK with the acknowledge seen) ends the transfer with ERROR or with the response that the core had returned"
 
 [[crossing]]
 scheme = "synchroniser"

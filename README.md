@@ -179,8 +179,10 @@ Open, weak or estimated:
   record); the quad's only survivor on its own bench is 0 of the main draw. The locked benches were not
   changed in this release, and the survivors stand with their arguments in `signoff/pending` under the
   project's own key `mutant-survivors`.
-- The aborting case of DR-18 cannot be driven at the ports at the specified clocks; the assertion of the
-  table read select's three-cycle path is bound into a copy of the RTL; the BIST fault models sit in the
+- The aborting case of DR-18 can be driven at the ports only with core_clk at 13 to 15 ns, within its rated
+  range, and no bench of the project runs those periods: at 9.433 ns two chained CTRL writes act 15 to 17
+  core cycles apart (`+test=run_again`), too far apart for it. The assertion of the table read select's
+  three-cycle path is bound into a copy of the RTL; the BIST fault models sit in the
   memory cells, so no fault is planted in one port's read path alone.
 - The flow's timer gives no slew to nets held constant by case analysis or tie cells, and sign-off's does;
   the flow repairs the static test net with its case lifted and splits the collars' tie nets for that
