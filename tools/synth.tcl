@@ -28,6 +28,12 @@ foreach module $::env(BLACKBOXES) {
 }
 read_rtl -top $design {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# gatesyn buffers for a slew limit on the design ahead of placement. A level whose layout repairs hold the
+# limit on placed and routed wires gives synthesis a limit of its own in SYNTH_SLEW_LIMIT: with the quad's
+# 0.5 ns, synthesis added 2,500 um2 and the routed quad drew 0.13 to 0.16 mW more on the locked workloads.
+if {[info exists ::env(SYNTH_SLEW_LIMIT)] && $::env(SYNTH_SLEW_LIMIT) ne ""} {
+  set_max_transition $::env(SYNTH_SLEW_LIMIT) [current_design]
+}
 
 synthesize -effort high -stages $results/01_synth_stages
 
