@@ -35,10 +35,13 @@ export FLOW_BUILD := $(BUILD)
 export PNR_HOOKS
 
 # levels. Each has its design JSON, the SDC for synthesis and its modes. A level may add Liberty files, LEFs
-# and black boxes for synthesis (NAME_SYNTH_LIBS, NAME_SYNTH_LEFS, NAME_BLACKBOXES), files whose content its
+# and black boxes for synthesis (NAME_SYNTH_LIBS, NAME_SYNTH_LEFS, NAME_BLACKBOXES), a slew limit for
+# synthesis in place of the constraints' (NAME_SYNTH_SLEW_LIMIT), files whose content its
 # stages depend on (NAME_INPUTS), and the LEFs and GDS of its macros for the GDS merge (NAME_LEFS, NAME_GDS).
 zrf_quad_JSON := designs/zrf_quad.json
 zrf_quad_SDC := constraints/zrf_quad_func.sdc
+# synthesis holds the kit's slew limit at ss, and the layout's repairs the constraints' 0.5 ns
+zrf_quad_SYNTH_SLEW_LIMIT := 1.5
 zrf_quad_MODES := func shift
 zrf_quad_EQUIV_CLOCKS := core_clk
 zrf_quad_EQUIV_CONSTANTS := scan_en: 0
@@ -78,15 +81,15 @@ stage_scripts = $(wildcard flow/lib/$(2).tcl flow/$(1)/$(2).tcl)
 script_of = $(patsubst cts,clock,$(patsubst grt,global_route,$(patsubst drt,detail_route,$(1))))
 scan_inputs = $(if $(filter floorplan place,$(1)),flow/lib/scan.tcl)
 
-# synthesis
+# synthesis, which reads the constraints of its level (the SDC and the files that it sources)
 $(BUILD)/%/stamps/synth: FORCE
-	$(call stamp,$(call rtl_files,$*) $($*_SDC) $($*_SYNTH_LIBS) $($*_SYNTH_LEFS) tools/synth.tcl,$(SYNTH_RUN) $(TOOL_VERSIONS) $(SLOW_LIB) \
-	  $(DONT_USE) $(call rtl_files,$*) $($*_SDC) $($*_SYNTH_LIBS) $($*_BLACKBOXES))
+	$(call stamp,$(call rtl_files,$*) $($*_SDC) $(wildcard constraints/$*_*.sdc) $($*_SYNTH_LIBS) $($*_SYNTH_LEFS) tools/synth.tcl,$(SYNTH_RUN) $(TOOL_VERSIONS) $(SLOW_LIB) \
+	  $(DONT_USE) $(call rtl_files,$*) $($*_SDC) $($*_SYNTH_LIBS) $($*_BLACKBOXES) $($*_SYNTH_SLEW_LIMIT))
 
 $(BUILD)/%/01_synth.v: $(BUILD)/%/stamps/synth
 	@mkdir -p $(@D)/logs
 	@echo "synthesis of $*"
-	@DESIGN=$* RTL_FILES="$(call rtl_files,$*)" SDC_FILE=$($*_SDC) THREADS=$(THREADS) \
+	@DESIGN=$* RTL_FILES="$(call rtl_files,$*)" SDC_FILE=$($*_SDC) SYNTH_SLEW_LIMIT="$($*_SYNTH_SLEW_LIMIT)" THREADS=$(THREADS) \
 	  EXTRA_LIBS="$($*_SYNTH_LIBS)" EXTRA_LEFS="$($*_SYNTH_LEFS)" BLACKBOXES="$($*_BLACKBOXES)" \
 	  RESULTS=$(@D) REPORTS=$(@D)/reports $(SYNTH_RUN) > $(@D)/logs/01_synth.log 2>&1 \
 	  || { tail -40 $(@D)/logs/01_synth.log; exit 1; }

@@ -10,6 +10,9 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# every transition in the quad, at every corner, within the 0.5 ns that the top also holds
+set_max_transition 0.5 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 

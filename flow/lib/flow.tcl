@@ -371,6 +371,274 @@ proc clock_cell_driven {net} {
   return 0
 }
 
+# Test inputs that a level holds static by case analysis in every mode
+# (flow(static_inputs), as pairs of port and value), which repair would
+# otherwise never see.
+proc static_inputs {} {
+  if {[info exists ::flow(static_inputs)]} {
+    return $::flow(static_inputs)
+  }
+  return {}
+}
+
+# An electrical repair of the data nets, with the static inputs' case lifted for
+# that pass alone and set again before timing repair. It keeps a slew margin of
+# flow(data_slew_margin) percent for the routes still to come and for sign-off's
+# extraction: at the top that gave a net across the channel between two quads
+# 55% more capacitance than the flow's (0.237 against 0.153 pF) and 53% more
+# slew; in the quad, on the nets over 0.5 ns at the slow corner in the first
+# layout timed against that limit, it gave 4% less slew than the flow's on
+# average and at most 13% more.
+# The nets that clock cells and gates drive are the tree's, and are left to
+# the clock repair: a gate's output, which synthesis leaves unmarked, took a
+# data buffer from this pass in the third release 1.2 run.
+proc repair_data_slews {} {
+  foreach {port value} [static_inputs] {
+    unset_case_analysis [get_ports $port]
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] && [clock_cell_driven $net]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $::flow(data_slew_margin)
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach {port value} [static_inputs] {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# The bound on data nets' slews after routing: flow(eco_data_slew_limit) where a level sets one, else
+# flow(eco_slew_limit), which also bounds the clock tree's pins.
+proc data_slew_bound {} {
+  if {[info exists ::flow(eco_data_slew_limit)]} {
+    return $::flow(eco_data_slew_limit)
+  }
+  return $::flow(eco_slew_limit)
+}
+
+# Data nets with pins over a limit, by default the data nets' bound after
+# routing (data_slew_bound), the slew limit (flow(slew_limit)) less a margin,
+# on the static nets too. The repair aims
+# lower still, and these are the nets that it left over, mostly long detours.
+# Clock nets are the tree's.
+proc slew_violator_nets {{limit ""}} {
+  if {$limit eq ""} {
+    set limit [data_slew_bound]
+  }
+  foreach {port value} [static_inputs] {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition $limit [current_design]
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set_max_transition $::flow(slew_limit) [current_design]
+  foreach {port value} [static_inputs] {
+    set_case_analysis $value [get_ports $port]
+  }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "CLOCK"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  lsort -unique $nets
+}
+
+# The worst slew at the slow corner among a net's pins.
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
+# The sizes of a cell: the usable cells of its family (sky130_fd_sc_hd__NAME_SIZE, with bufbuf counted as
+# buf, whose pins and function it shares), as pairs of area and name by area.
+proc cell_sizes {master} {
+  if {![info exists ::cell_families]} {
+    set ::cell_families {}
+    set seen {}
+    foreach cell [get_lib_cells */*] {
+      set name [get_name $cell]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set barred 0
+      foreach pattern $::flow(dont_use) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [regexp {^(.+)_[0-9]+$} $name -> family]} {
+        regsub {__bufbuf$} $family {__buf} family
+        dict lappend ::cell_families $family [list [get_property $cell area] $name]
+      }
+    }
+  }
+  if {![regexp {^(.+)_[0-9]+$} $master -> family]} {
+    return {}
+  }
+  regsub {__bufbuf$} $family {__buf} family
+  if {![dict exists $::cell_families $family]} {
+    return {}
+  }
+  lsort -real -index 0 [dict get $::cell_families $family]
+}
+
+# The sizes of a cell larger, or smaller, than its own, smallest first.
+proc larger_sizes {master} {
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set sizes {}
+  foreach entry [cell_sizes $master] {
+    if {[lindex $entry 0] > $area} {
+      lappend sizes [lindex $entry 1]
+    }
+  }
+  return $sizes
+}
+
+proc smaller_sizes {master} {
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set sizes {}
+  foreach entry [cell_sizes $master] {
+    if {[lindex $entry 0] < $area} {
+      lappend sizes [lindex $entry 1]
+    }
+  }
+  return $sizes
+}
+
+# Drivers of data nets over the data nets' bound (data_slew_bound) take the
+# smallest larger size of their cell that brings every pin of the net within a
+# target slew, and keep their size where none does, for the electrical repair
+# to buffer. A buffer costs more power than a larger driver on the same net: in
+# the quad, a repair that buffered 1,513 nets at placement left 2,243 buffers,
+# which took 2.1 mW of the quad's 10.2 mW on the locked workloads. A larger
+# size loads the net before it more, so the passes repeat while one changes a
+# driver.
+proc upsize_slew_drivers {target} {
+  set changed 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set count 0
+    foreach net [slew_violator_nets] {
+      if {[clock_cell_driven $net]} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      set kept 0
+      foreach size [larger_sizes $master] {
+        replace_cell [$driver getName] $size
+        if {[net_worst_slew $net] <= $target} {
+          set kept 1
+          break
+        }
+      }
+      if {$kept} {
+        incr count
+      } else {
+        replace_cell [$driver getName] $master
+      }
+    }
+    incr changed $count
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "FLOW: $changed drivers of nets over [format %.2f [data_slew_bound]] ns take a larger size for [format %.2f $target] ns"
+}
+
+# Data cells, largest first, take the smallest of their sizes that keeps their
+# output nets within the data nets' bound (data_slew_bound) at the slow corner and their output
+# pins' setup slack at flow(power_setup_margin) or more. Repairs on estimates
+# leave drivers larger than their routed loads need (in the quad a bufbuf_16
+# drove 0.17 pF at 0.28 ns), and the power of a level is bounded.
+proc downsize_spare_drivers {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set outputs {}
+    set usable 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [clock_cell_driven $net]} {
+          set usable 0
+        }
+        lappend outputs $iterm
+      }
+    }
+    if {$usable && [llength $outputs] > 0 && [llength [smaller_sizes [$master getName]]] > 0} {
+      lappend candidates [list [expr {[$master getWidth] * [$master getHeight]}] $inst $outputs]
+    }
+  }
+  set changed 0
+  set area 0
+  foreach entry [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $entry size inst outputs
+    set fits 1
+    foreach iterm $outputs {
+      if {[get_property [sta::db_to_sta_pin $iterm] slack_max] < $::flow(power_setup_margin)} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set kept 0
+    foreach smaller [smaller_sizes $master] {
+      replace_cell [$inst getName] $smaller
+      set fits 1
+      foreach iterm $outputs {
+        if {[get_property [sta::db_to_sta_pin $iterm] slack_max] < $::flow(power_setup_margin)
+            || [net_worst_slew [$iterm getNet]] > [data_slew_bound]} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      incr changed
+      set after [$inst getMaster]
+      set area [expr {$area + $size - [$after getWidth] * [$after getHeight]}]
+    } else {
+      replace_cell [$inst getName] $master
+    }
+  }
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts "FLOW: $changed cells take a smaller size, [format %.0f [expr {double($area) / $unit / $unit}]] um2 less"
+}
+
 # Clock drivers with a register's clock pin over flow(eco_clock_pin_slew), or
 # another pin of the tree over flow(eco_slew_limit), as pairs of driver
 # instance and worst slew against its bound. Gates count as registers here, and

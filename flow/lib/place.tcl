@@ -19,8 +19,13 @@ if {[file exists flow/lib/scan.tcl]} {
   puts "PLACE: ********** flow/lib/scan.tcl is missing: no scan chains are stitched **********"
 }
 
-# placement with the chains
-global_placement -timing_driven -routability_driven -incremental -density $flow(place_density)
+# Placement with the chains. Timing-driven placement repairs on the way, and keeps that repair once the
+# overflow is below flow(place_keep_resize_below_overflow) where a level sets it.
+set keep_resize {}
+if {[info exists flow(place_keep_resize_below_overflow)]} {
+  set keep_resize [list -keep_resize_below_overflow $flow(place_keep_resize_below_overflow)]
+}
+global_placement -timing_driven -routability_driven -incremental -density $flow(place_density) {*}$keep_resize
 
 # port buffers and electrical repair
 estimate_parasitics -placement

@@ -25,6 +25,11 @@ set flow(strap_pitch) 55.2
 
 # placement
 set flow(place_density) 0.72
+# The placer's own repair is taken back after each of its timing-driven passes, and the repair after
+# placement works on the legal places. Kept from an overflow of 0.2 on, that repair held the quad's
+# transitions to 0.5 ns with 28,780 um2 of buffers and larger sizes (18% of the cells), and the routed quad
+# drew 10.23 mW on the locked workloads, against 10.16 mW without it (release 1.2 trials).
+set flow(place_keep_resize_below_overflow) 0
 set flow(scan_domains) {{core core_clk 0 8}}
 set flow(signal_estimate_layers) {met2 met3}
 set flow(clock_estimate_layers) {met3 met4}
@@ -63,10 +68,22 @@ set flow(clock_gate_slew) 0.13
 # After routing, registers' and gates' clock pins are held at the slow corner
 # to 0.25 ns, which stands for about 145 ps at typical (the quad's leaves came
 # to 139 ps at typical with 0.243 ns at ss in release 1.2), and the other pins
-# of the tree to 0.42 ns, under the top's slew limit of 0.5 ns. Drivers over
+# of the tree to 0.42 ns, under the slew limit of 0.5 ns. Clock drivers over
 # it climb these ladders; clkbuf_16 stays on the taps.
 set flow(eco_clock_pin_slew) 0.25
+set flow(slew_limit) 0.5
 set flow(eco_slew_limit) 0.42
+# After routing, data nets are held at the slow corner to 0.46 ns: on the
+# nets over 0.35 ns by the flow's extraction, sign-off's gave at most 6.3%
+# more slew (release 1.2 trial of the quad timed against 0.5 ns), so 0.46 ns
+# stands for at most 0.49 ns there. The routed repair of a net over it aims
+# 10% under the slew limit, for at most four rounds at a time, and the power
+# round leaves each output pin that it resizes 0.1 ns of setup slack by the
+# flow's extraction, which read the quad's setup 0.1 ns worse than sign-off's.
+set flow(eco_data_slew_limit) 0.46
+set flow(data_slew_margin) 10
+set flow(eco_data_rounds) 4
+set flow(power_setup_margin) 0.1
 set flow(eco_clock_rounds) 5
 # A driver that the rounds change, and every gate and balancing delay cell, is
 # kept to the mean arrival of the registers below core_clk before the rounds:

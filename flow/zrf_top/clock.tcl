@@ -1099,7 +1099,7 @@ estimate_parasitics -placement
 report_clock_skew
 puts "CTS: [llength $clock_cells] designed clock cells, $delay_count of them delay cells"
 split_tie_nets
-repair_static_inputs
+repair_data_slews
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement

@@ -9,7 +9,7 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 lassign [split $flow(signal_layers) -] bottom top
 extract_corners $flow(dir)/07_eco_routed
 read_hold_modes $flow(dir)/07_eco_routed
-puts "ECO: routed [slack_summary], [static_slew_violations] data nets over the slew limit"
+puts "ECO: routed [slack_summary], [llength [slew_violator_nets]] data nets over the slew limit"
 
 # Rounds of repair on the extracted parasitics, each of which routes the
 # changed nets again. Another round follows only while data nets stay over the
@@ -106,7 +106,7 @@ for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
     keep_short [slew_violator_nets] $flow(eco_route_stretch)
   }
   repair_clock_slews
-  repair_static_inputs
+  repair_data_slews
   repair_timing -setup -setup_margin $flow(eco_setup_margin)
   repair_timing -hold -hold_margin $flow(hold_margin)
   detailed_placement
@@ -220,7 +220,7 @@ if {[llength $load_gates] > 0} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $flow(reports)/07_eco_drc.rpt -verbose 1 {*}[flow_hook detail_route]
   extract_corners $flow(dir)/07_eco_repaired
-  puts "ECO: after the diodes, [static_slew_violations] data nets over the slew limit, [llength [clock_slew_drivers]] clock drivers over the clock pin bound, [slack_summary]"
+  puts "ECO: after the diodes, [llength [slew_violator_nets]] data nets over the slew limit, [llength [clock_slew_drivers]] clock drivers over the clock pin bound, [slack_summary]"
 }
 read_hold_modes $flow(dir)/07_eco_repaired
 

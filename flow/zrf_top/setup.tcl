@@ -9,7 +9,7 @@ set flow(free_inputs) {scan_en}
 
 # test inputs held static in every mode, with their functional values
 set flow(static_inputs) {test_mode 0}
-set flow(static_slew_margin) 35
+set flow(data_slew_margin) 35
 
 # modes that join the functional one in the routed hold repair, with corners
 set flow(hold_modes) {shift fast bist {slow fast}}
