@@ -396,6 +396,18 @@ proc repair_data_slews {} {
   foreach {port value} [static_inputs] {
     unset_case_analysis [get_ports $port]
   }
+  repair_data_design -slew_margin $::flow(data_slew_margin)
+  foreach {port value} [static_inputs] {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# The electrical repair with the nets that clock cells and gates drive held from it, at every stage: they
+# are the tree's. A gate's output, which synthesis leaves unmarked, otherwise takes data buffers, which then
+# stand in the tree: in a release 1.2 trial the repair after global routing put one between each of seven
+# gates of every quad and its leaves once the quad's constraints held 0.5 ns, and two into a branch of the
+# top's tree.
+proc repair_data_design {args} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isDoNotTouch] && [clock_cell_driven $net]} {
@@ -403,12 +415,9 @@ proc repair_data_slews {} {
       lappend held $net
     }
   }
-  repair_design -slew_margin $::flow(data_slew_margin)
+  repair_design {*}$args
   foreach net $held {
     $net setDoNotTouch 0
-  }
-  foreach {port value} [static_inputs] {
-    set_case_analysis $value [get_ports $port]
   }
 }
 
@@ -423,9 +432,9 @@ proc data_slew_bound {} {
 
 # Data nets with pins over a limit, by default the data nets' bound after
 # routing (data_slew_bound), the slew limit (flow(slew_limit)) less a margin,
-# on the static nets too. The repair aims
-# lower still, and these are the nets that it left over, mostly long detours.
-# Clock nets are the tree's.
+# on the static nets too. The repair aims lower still, and these are the nets
+# that it left over, mostly long detours. Clock nets, and the nets that clock
+# cells and gates drive, are the tree's.
 proc slew_violator_nets {{limit ""}} {
   if {$limit eq ""} {
     set limit [data_slew_bound]
@@ -447,7 +456,7 @@ proc slew_violator_nets {{limit ""}} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {$pin ne ""} {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" && ![clock_cell_driven $net]} {
           lappend nets $net
         }
       }

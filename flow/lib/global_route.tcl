@@ -25,7 +25,7 @@ if {[info exists flow(port_route_stretch)]} {
 # routes and repair on their parasitics
 global_route -congestion_report_file $flow(reports)/05_grt_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_data_design
 repair_timing -setup -setup_margin $flow(setup_margin) -skip_buffer_removal
 repair_timing -hold -hold_margin $flow(hold_margin)
 

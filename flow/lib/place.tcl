@@ -30,7 +30,7 @@ global_placement -timing_driven -routability_driven -incremental -density $flow(
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_data_design
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 detailed_placement

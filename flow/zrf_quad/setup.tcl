@@ -48,7 +48,10 @@ set flow(clock_sink_load) 20
 # 0.8 ns of slew at ss once routed)
 set flow(clock_gate_leaves) 6
 set flow(clock_gate_span) 350
-set flow(clock_tap_loads) 10
+# A tap drives at most nine gates, delay cells and leaves: with ten, the farthest gates' clock pins of two
+# taps came to 0.255 to 0.272 ns at ss once routed, over the routed bound of 0.25 ns, in the quad laid out
+# to the 0.5 ns slew limit, whose taps' nets were 640 to 660 um long.
+set flow(clock_tap_loads) 9
 set flow(clock_tap_span) 450
 set flow(clock_trunks) 0
 set flow(clock_roots) 2
