@@ -1,5 +1,9 @@
 source flow/lib/flow.tcl
 source flow/zrf_top/setup.tcl
+# the tool's hooks, as every stage reads them: the route below takes its options from them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 # A metal-only change of the release in the ID register. Each release bit is
 # the tie output that its gate takes on A2, so a bit changes by moving that
