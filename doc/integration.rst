@@ -85,8 +85,8 @@ with the supply at all strap ends and nowhere else.
 The static IR drop limit of 3% a rail is shared between the levels of the block, whose drops add. The top
 takes 2.0% and a quad 1.0%. These shares use the whole 3%, so no part of it is left for the chip's grid,
 and the drop of that grid up to the strap ends must be budgeted by the chip on its own. The sign-off runs
-measured 1.29% for the release 1.2 top at 218.2 mW and 0.020% for a quad (seventh release 1.2 run, commit
-ca6fee9), so about 1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
+measured 1.30% for the release 1.2 top at 219.0 mW and 0.019% for a quad (eighth release 1.2 run, commit
+48cf7ba), so about 1.7% of the 3% is unused at that power. Those figures are estimates (section Estimates).
 
 Clocks
 ------
@@ -125,15 +125,15 @@ delay of each group of sinks (the top's registers, the quads' registers and the 
 ==============================  ============================  =================================  =========================
 path                            from                          to                                 at ss, min / mean / max
 ==============================  ============================  =================================  =========================
-core tree, top registers        ``core_clk`` pin              the top's registers                3.994 / 4.674 / 5.117 ns
-core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.559 / 4.705 / 4.882 ns
-inside the quad                 the quad's ``core_clk`` pin   the quad's registers               1.956 ns (mean)
-fabric tree                     ``fab_clk`` pin               the fabric registers               1.538 / 1.559 / 1.588 ns
+core tree, top registers        ``core_clk`` pin              the top's registers                4.012 / 4.690 / 5.250 ns
+core tree, quads' registers     ``core_clk`` pin              the quads' registers, flat         4.511 / 4.701 / 4.900 ns
+inside the quad                 the quad's ``core_clk`` pin   the quad's registers               1.942 ns (mean)
+fabric tree                     ``fab_clk`` pin               the fabric registers               1.461 / 1.477 / 1.500 ns
 ==============================  ============================  =================================  =========================
 
-The figures are from the seventh release 1.2 run, of commit ca6fee9 (its clock report, and the quad's
-sign-off run for the quad's own tree), with the mission derates; that run signs off both levels. The
-macros' clock pins arrive at 4.670 / 4.964 / 5.391 ns at ss.
+The figures are from the eighth release 1.2 run, of commit 48cf7ba (its clock report, and the quad's
+sign-off run for the quad's own tree), with the mission derates; in that run both levels read SIGNOFF OPEN,
+on the quad's power goal alone. The macros' clock pins arrive at 4.682 / 4.954 / 5.299 ns at ss.
 
 Resets
 ------
@@ -178,7 +178,7 @@ Port budgets
 A budget is the part of the clock period that lies outside the block at ss, 1.60 V, 100 C, given as input
 delay for an input and output delay for an output. The constraints assume that every input is driven as by
 ``sky130_fd_sc_hd__buf_4`` and that every output drives 10 fF, and they limit every transition in the block
-to 0.5 ns.
+to 0.5 ns, the quads' own nets included.
 
 ==================================================  ==========  =================  =====================
 ports                                               clock       mode               budget
@@ -283,6 +283,6 @@ Estimates
 The kit has only a typical Liberty view of the SRAMs, which sign-off applies at every corner with a 10%
 derate. Every timing figure of a path into or out of a macro is therefore an estimate. These are the
 paths of the mask and offset reads, of AHB table access and of BIST at speed. The block's power
-(218.2 mW in the sign-off run of the release 1.2 top of commit ca6fee9, 170.3 mW of it in the SRAMs and
+(219.0 mW in the sign-off run of the release 1.2 top of commit 48cf7ba, 171.2 mW of it in the SRAMs and
 quads) and the IR
 drop figures above rest on the same view and are estimates too.

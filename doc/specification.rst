@@ -756,8 +756,11 @@ them. clkbuf_16 stands on the root, the trunk and the taps alone. Clock
 buffers, clock inverters and clock delay cells serve the trees alone, and
 synthesis and data repair never use them. Nor does data repair put its own
 buffers into a tree: the nets that clock cells and gates drive are held from
-the data nets' slew repair, since a gate's output, which synthesis leaves
-unmarked, took a data buffer there in the third release 1.2 run. The antenna
+the electrical repair at placement, at global routing and after routing, since
+a gate's output, which synthesis leaves unmarked, took a data buffer from the
+routed repair in the third release 1.2 run, and one from the repair at global
+routing in front of seven gates' leaves in every quad once the quad's
+constraints held 0.5 ns. The antenna
 repair after global routing may guard a gate input by a load gate, a buffer
 that drives nothing. At the top, after the routed repair's rounds, such a
 buffer on a clock net gives way to a diode at its place and the net is routed
@@ -786,9 +789,11 @@ total                              2.15 ns
 
 The sign-off clock latency of the quad must not exceed 2.2 ns, which leaves
 0.05 ns over the budget. The gates and the delay cells take clkbuf_16 taps,
-each over at most ten of them within 450 um of half perimeter, since the clock
+each over at most nine of them within 450 um of half perimeter, since the clock
 pins of the gates are held to the same 150 ps slew at typical as the
-registers', and taps over 570 to 760 um gave them up to 258 ps. The taps are
+registers': taps over 570 to 760 um gave them up to 258 ps, and in the quad
+laid out to the 0.5 ns slew limit two taps of ten on 640 to 660 um of net gave
+the farthest gates 0.255 to 0.272 ns at ss, over the routed bound. The taps are
 drawn by location over the whole core, not by register group: the ring slots,
 the two engines and the two mask stores interleave across the quad, and taps
 drawn for each group apart laid overlapping nets over the same area (11 taps
@@ -939,6 +944,40 @@ rounds to clear.
 
 The run record of release 1.2 gives the insertion delays, the cell counts and
 the power of both trees.
+
+Slew limit and electrical repair
+--------------------------------
+
+The constraints of both levels, the quad's included, hold every transition to
+0.5 ns at every corner, so each level's sign-off judges its nets against that
+limit and every repair of its flow works to it. Synthesis of the quad keeps
+the kit's limit (1.5 ns at ss) and leaves the 0.5 ns to the layout's repairs
+on placed and routed wires: synthesis that buffered for it ahead of placement
+added 2,500 um2 of cells, and the routed quad drew 0.13 to 0.16 mW more on the
+locked workloads.
+
+In the quad, placement and global routing repair to the limit on estimates,
+and the timing-driven placement keeps none of its own repair, which kept from
+an overflow of 0.2 on spent 18% of the cells' area on buffers and sizes. After
+routing, rounds of repair hold each data net at ss to 0.46 ns by the flow's
+extraction, which read at most 6.3% less slew than sign-off's on the nets over
+0.35 ns. A driver over that bound takes the smallest larger size of its family
+that brings its net within 0.45 ns, and the electrical repair buffers the nets
+that no size brings within it, since a buffer costs more power than a larger
+driver on the same net. After the clock rounds a power round gives each data
+cell, largest first, the smallest size of its family (buf and bufbuf counting
+as one) that keeps its nets within 0.46 ns and its output pins 0.1 ns of setup
+slack, since the repairs on estimates left drivers larger than their routed
+loads need (a bufbuf_16 on 0.17 pF at 0.28 ns); data rounds then follow again.
+
+The limit costs the quad power. Each of the 128 ``mask_data`` bits runs from
+its input pin to 16 beat registers across both engines, on about 0.2 pF at
+ss, and held to 0.5 ns these nets need about half as much drive again as at
+the 0.6 to 0.8 ns that the quad's layout left them before its constraints held
+the limit. In the release 1.2 trials the buffers of these nets drew 0.434 mW
+of internal power, against 0.232 mW in that layout, and the quad's power on
+the locked workloads is over release 1.1's 9.505 mW (the run record of the
+quad's slew limit).
 
 Sign-off levels and figures
 ---------------------------

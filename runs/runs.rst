@@ -43,6 +43,11 @@ d2c7d1f, trials     zrf_top      branch ways   +0.526   0       +0.076  -       
 168aa53, working    zrf_top      repair        -9.899   -12.084 +0.088  -           -      -       2026-12-27-release-1.2-seventh-run.rst
 ca6fee9, release    zrf_quad     sign-off      +0.716   0       +0.141  0           0      71.8%   2026-12-27-release-1.2-seventh-run.rst
 ca6fee9, release    zrf_top      sign-off      +0.116   0       +0.067  0           0      60.9%   2026-12-27-release-1.2-seventh-run.rst
+4cf2a6c, release    zrf_quad     sign-off      +0.176   0       +0.147  0           0      76.5%   2026-12-27-quad-slew.rst
+4cf2a6c, release    zrf_top      sign-off      +0.309   0       +0.078  0           0      60.8%   2026-12-27-quad-slew.rst
+48cf7ba, trials     zrf_quad     slew trials   +0.264   0       +0.151  -           -      -       2026-12-27-quad-slew.rst
+48cf7ba, release    zrf_quad     sign-off      +0.264   0       +0.151  0           0      76.1%   2026-12-27-release-1.2-eighth-run.rst
+48cf7ba, release    zrf_top      sign-off      +0.717   0       +0.077  0           0      60.8%   2026-12-27-release-1.2-eighth-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -94,3 +99,10 @@ that quad, whose routed repair ran ten rounds into an input net of quad 1 that t
 a detour; it was not run through sign-off. The ca6fee9 rows are the seventh release 1.2 run, after the
 quad's port nets were bounded in length: both levels read SIGNOFF PASS (record of the seventh release
 1.2 run).
+
+The 4cf2a6c rows are the first release run with the quad held to 0.5 ns: both levels read SIGNOFF OPEN on
+the quad's power goal, and the clock report failed on data buffers in the trees and one quad gate's clock
+pin (record of the quad's slew limit). The 48cf7ba trials row is the last of the quad's slew trials, on
+that commit's flow, with a partial sign-off run (power, electrical, slack, clocks, goals). The 48cf7ba rows
+are the eighth release 1.2 run: both levels read SIGNOFF OPEN, on the quad's power goal alone, and every
+project check passes (record of the eighth release 1.2 run).

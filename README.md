@@ -19,85 +19,93 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 ## Targets and results
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
-from the floorplan. Every figure below comes from the seventh release 1.2 run, one `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit ca6fee9 with the locked files beside it (record
-[runs/2026-12-27-release-1.2-seventh-run.rst](runs/2026-12-27-release-1.2-seventh-run.rst)), unless the
-row names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml --record` and
+from the floorplan, and with every transition in the quad held to the 0.5 ns slew limit as at the top.
+Every figure below comes from the eighth release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a
+fresh clone of commit 48cf7ba with the locked files beside it (record
+[runs/2026-12-27-release-1.2-eighth-run.rst](runs/2026-12-27-release-1.2-eighth-run.rst)), unless the row
+names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml --record` and
 `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its `scripts/flat_timing`
-and `scripts/clock_report` on the netlists and parasitics of those runs. The first to sixth release 1.2
-runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee and 57c92ad) are recorded in
+and `scripts/clock_report` on the netlists and parasitics of those runs. The trials of the quad's slew limit
+are in [runs/2026-12-27-quad-slew.rst](runs/2026-12-27-quad-slew.rst); the first to seventh release 1.2
+runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee, 57c92ad and ca6fee9) are recorded in
 [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst),
 [runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst),
 [runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst),
 [runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst),
-[runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst) and
-[runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst).
+[runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst),
+[runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst) and
+[runs/2026-12-27-release-1.2-seventh-run.rst](runs/2026-12-27-release-1.2-seventh-run.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, quad | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | quad run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | top run |
-| release bars | `signoff run --release` passes | SIGNOFF PASS at the quad (29 checks passed) and at the top (31) | `--release` runs on this run's build |
-| quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.956 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.648 ns; top registers 3.994 / 4.674 / 5.117 ns at ss | top run (goal), clock report |
-| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 838 | clock report, rule 2 |
+| sign-off, quad | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, the power goal open | quad run |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed, open only in the levels check on the quad's verdict | top run |
+| release bars | `signoff run --release` passes | not met: SIGNOFF FAIL at the quad (28 checks passed; goals fails on the open power goal) and at the top (30 passed; levels fails on the quad's verdict) | `--release` runs on this run's build |
+| quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.670 ns; top registers 4.012 / 4.690 / 5.250 ns at ss | top run (goal), clock report |
+| core tree stages, with delay cells | at most 900 (1.1: 1,078) | 880 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement, data cells in the trees | none | none at either level | clock report, rules 1, 3, 4, 6 |
-| clock-pin slew at typical | 150 ps | quad 142 ps (clock report 148 ps), top 128 ps (135 ps) | quad run, top run; clock report, rule 5 |
-| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.415 ns at ss, no pin over | clock report |
-| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.716 ns | quad run |
-| hold, quad | 0.05 ns uncertainty, every corner | +0.141 ns (ff) | quad run |
-| core clock, top | as above | setup +0.116 ns | top run |
-| hold, top | as above | +0.067 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.115 ns (func and bist at ss), hold +0.067 ns (ff) | flat timing |
-| data slew | 0.5 ns | no pin over | top run, quad run |
-| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | 9.415 mW, clock 2.444 mW | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 218.22 mW, clock 14.57 mW (170.3 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| clock-pin slew at typical | 150 ps | quad 140 ps (clock report 143 ps), top 132 ps (133 ps) | quad run, top run; clock report, rule 5 |
+| slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.424 ns at ss, no pin over | clock report |
+| core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.264 ns | quad run |
+| hold, quad | 0.05 ns uncertainty, every corner | +0.151 ns (ff) | quad run |
+| core clock, top | as above | setup +0.717 ns | top run |
+| hold, top | as above | +0.077 ns (ff) | top run |
+| flat timing across both levels | no negative slack | setup +0.263 ns (func and bist at ss), hold +0.077 ns (ff) | flat timing |
+| data slew | 0.5 ns at every corner, both levels | no pin over; worst at ss quad 0.459 ns, top 0.316 ns | quad run, top run |
+| power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.659 mW, missed**; clock 2.460 mW | quad run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.04 mW, clock 14.30 mW (171.2 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
-| quad starting utilization | 64% | 64% at floorplan, 71.8% final | quad flow, floorplan checks |
-| top starting utilization | 58% | 58.0% at floorplan, 60.9% final | top flow, floorplan checks |
+| quad starting utilization | 64% | 64% at floorplan, 76.1% final | quad flow, floorplan checks |
+| top starting utilization | 58% | 58.0% at floorplan, 60.8% final | top flow, floorplan checks |
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.412 mm2; quad 263,424 um2 | top run, quad run (goals) |
 | channels between quads | at most 40 um | 39.10 um | floorplan checks |
-| static IR drop | quad 1.0%, top 2.0% | quad 0.020%, top 1.294% | quad run, top run |
+| static IR drop | quad 1.0%, top 2.0% | quad 0.019%, top 1.296% | quad run, top run |
 | scan chains | at most 700 flops, one domain | all 41 flush | floorplan checks, scan shift |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | quad run, top run |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 20 of 20; top 26 of 30, 18 of 20 | quad run, top run |
-| cells | about 110,000 in all | quad 13,711 synthesized, top 9,956 with quads and SRAMs as boxes | quad run, top run |
-| release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103 | `make release-trial` on this run's layout |
+| cells | about 110,000 in all | quad 13,711 synthesized, top 9,992 with quads and SRAMs as boxes | quad run, top run |
+| release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103, no antenna violation added (change of commit 3132427) | `make release-trial` on this run's layout |
 
 ## Status
 
-Release 1.2, commit ca6fee9, run recorded in the commits after it. Both levels read SIGNOFF PASS in that
-run, with flat timing closed in every mode at ss and ff and every project check passing:
+Release 1.2, commit 48cf7ba, run recorded in the commits after it. Neither level reads SIGNOFF PASS in that
+run: the quad is OPEN on its power goal alone and the top on the quad's verdict alone, with flat timing
+closed in every mode at ss and ff and every project check passing:
 
-- `zrf_quad` reads SIGNOFF PASS with its three goals met: latency 1.956 ns (goal 2.2 ns), power 9.415 mW
-  and clock power 2.444 mW (release 1.1: 9.505 and 2.514 mW). Its tree now draws its taps, and the leaves
-  and delay cells of the 674 registers without a gate, by location over the whole core and not by register
-  group, since the five groups interleave across the quad and their taps laid overlapping nets over the
-  same area: 6 taps for 11, 8 delay cells for 13, and clock power 2.466 mW for 2.817 mW in the trial
-  ([runs/2026-12-26-quad-clock-power.rst](runs/2026-12-26-quad-clock-power.rst), `make clock-power`).
-  The quad's port nets are routed within 1.5 times their half perimeter, since in the first top built on
-  the new quad one input net's detour (1,064 um of wire, 0.214 pF at the pin) drew the top's routed repair
-  into stringing buffers in front of that pin round after round, setup falling to -9.9 ns.
-- `zrf_top` reads SIGNOFF PASS: setup +0.116 ns and hold +0.067 ns in every mode, no slew miss, clock pins
-  at 128 ps, latency 4.648 ns, 838 core tree stages, and power 218.22 mW (clock 14.57 mW) under release
-  1.1's 219.55 mW (16.14 mW). Its tree scripts did not change from the sixth run; on the new quad's views
-  its setup fell from +0.530 ns and its register skew rose from 0.955 to 1.069 ns.
+- Every transition in the quad is now held to 0.5 ns, as the integration notes had said of the whole block:
+  before, only the top's constraints set the limit, and timed against it the seventh run's quad (rebuilt
+  at ad4a503) had 1,347 data nets (11,732 pins) over 0.5 ns at ss, worst 0.99 ns. The quad's constraints
+  set the limit in both modes, its flow repairs to it (specification, section Slew limit and electrical
+  repair), and its worst data pin in this run is 0.459 ns at ss.
+- `zrf_quad` reads SIGNOFF OPEN: 27 checks pass, latency 1.942 ns (goal 2.2 ns) and clock power 2.460 mW
+  (release 1.1: 2.514 mW) meet their goals, and power, 9.659 mW, misses release 1.1's 9.505 mW. Held to
+  0.5 ns, the 128 `mask_data` bits, each from its input pin to 16 beat registers across the quad, need
+  about half as much drive again, and their buffers' internal power rose from 0.232 to 0.431 mW. The
+  trials of the repair ([runs/2026-12-27-quad-slew.rst](runs/2026-12-27-quad-slew.rst)) came to 9.659 mW at
+  best, and by the kit's Liberty a single driver for each bit would still leave an estimated 9.58 mW. The
+  goal stands open in `signoff/pending`.
+- `zrf_top` reads SIGNOFF OPEN, open only in the levels check on the quad's verdict: setup +0.717 ns and
+  hold +0.077 ns in every mode, no slew miss, clock pins at 132 ps, latency 4.670 ns, 880 core tree stages,
+  and power 219.04 mW (clock 14.30 mW) under release 1.1's 219.55 mW (16.14 mW), with 0.51 mW to spare.
 - `signoff run --release`, run on both levels of this build after it, each with its own output folder,
-  reads SIGNOFF PASS at the quad (29 passed, record 15 of 15) and at the top (31 passed, levels, goals 6 of
-  6 and record 19 of 19 among them).
+  reads SIGNOFF FAIL at the quad (28 passed; goals fails on the open power goal; record 15 of 15) and at
+  the top (30 passed; levels fails on the quad's verdict; goals 6 of 6 and record 19 of 19), since the
+  release bars allow no open item.
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
-  typical: the worst tree pin timed flat is 0.415 ns at ss against the top's 0.5 ns.
+  typical: the worst tree pin timed flat is 0.424 ns at ss against the top's 0.5 ns.
 - Each level's timing views are written one corner to a session, so that the fast view cannot take the
   slow corner's delays, and `make views` fails where a clock-to-output arc is not shorter at typical than
   at ss and at ff than at typical (`scripts/view_corners.py`, seen to fail on the slow view given as the
-  fast one). In this run's views the fast arcs are at most 0.344 (quad) and 0.352 (top) of the slow
-  ones; in a one-off trial on the sixth run's quad, a fast view written with the slow and fast corners
-  loaded, naming the fast corner, came out the same (no script of it is kept).
+  fast one).
 - The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
-  chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this run's
-  layout: bit 0 moved, no antenna violation added (3 nets broke the flow's antenna rule before the change,
-  none more after it), the frozen check with base layers passed and the ID read 0x5A520103.
+  chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this
+  run's layout with the change script of commit 3132427: bit 0 moved, no antenna violation added (5 nets
+  broke the flow's antenna rule before the change, none more after it), the frozen check with base layers
+  passed and the ID read 0x5A520103. With the script of commit 48cf7ba the change's route still ran the
+  router's antenna cure, which put a diode in place of a filler, and the frozen check failed on it: the
+  script had never read the tool's hooks (record of the eighth release 1.2 run).
 
 What changed from release 1.1 (commit d3c75cc):
 
@@ -120,6 +128,11 @@ What changed from release 1.1 (commit d3c75cc):
   whose pins come over their bound, and pads early branches back to the quad's mean arrival. The quad's
   global routing keeps its port nets within 1.5 times their half perimeter. The release change in metal routes without the router's antenna cure and
   stops on any antenna violation that it adds.
+- The quad's constraints hold every transition to 0.5 ns, as the top's do. Its routed repair holds data nets
+  to 0.46 ns by the flow's extraction, enlarging drivers before it buffers, and a power round after the
+  clock rounds gives each data cell the smallest size that its routed load and setup slack allow; its
+  taps drive at most nine loads; its synthesis keeps the kit's slew limit. At both levels the repairs at
+  placement and global routing, like the routed ones, hold the nets of the clock trees out.
 - The interface document gives the bridge's latency from an AHB address phase to the core access and back,
   measured by `tests/bridge_latency/run`, whose summary fails on any figure that the runs contradict (seen
   to fail on a log with shifted core events).
@@ -142,36 +155,33 @@ while the top's routed repair ran ten rounds.
 
 Open, weak or estimated:
 
-- The top's setup margin is +0.116 ns (+0.530 ns in the sixth run), on the register read path from
-  `u_mask_seq.capture0[38]` to `u_regs.bridge_rdata[6]`, whose capture clock arrives 0.56 ns before the
-  launch clock (4.265 against 4.824 ns at ss in sign-off's path). The top's register skew is 1.069 ns in sign-off and the clock report's spread at ss 3.994
-  to 5.117 ns, against 0.481 ns in release 1.1; its port registers keep to 0.331 ns of their mean at ss
-  in func mode (limit 0.5 ns), and to 0.559 ns in shift mode (limit 1.2 ns). No target bounds the skew,
-  and neither figure was worked on after this run.
+- The quad's power goal is missed: 9.659 mW against release 1.1's 9.505 mW, since holding its `mask_data`
+  nets to 0.5 ns takes more drive than release 1.1's layout, whose nets were not held to it, spent on them
+  (above; `signoff/pending`, `zrf_quad:goals:power_mw`). Both levels read SIGNOFF OPEN for it, and
+  `signoff run --release` cannot pass at the quad while it stands.
+- The top's register skew is 1.180 ns in sign-off and the clock report's spread at ss 4.012 to 5.250 ns,
+  against 0.481 ns in release 1.1; its port registers keep to 0.268 ns of their mean at ss in func mode
+  (limit 0.5 ns), and to 0.598 ns in shift mode (limit 1.2 ns). No target bounds the skew, and it was not
+  worked on in this release.
 - The top's routed repair counts data slews against 0.42 ns, under the 0.5 ns limit: nets that detour
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
   The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
   or ten rounds have run, and a net that no round changes (a macro's pin or a port driving one load,
-  with the same pins as after the round before) calls no more rounds. In this run the rounds ended after
-  the fourth with no data net over 0.42 ns. The rounds have no guard against a round that makes setup
-  worse: on a quad whose input net had detoured (0.214 pF at the pin) the last five of ten rounds took
-  setup from +0.196 to -9.896 ns (seventh run's record). The bound on the quad's port nets removed that
-  cause; the margin and the round count rest on the trials of this release alone.
-- The quad's power goals pass with 0.090 mW (power) and 0.070 mW (clock) to spare, and its clock pins
-  reach 148 ps at typical in the clock report against 150 ps.
+  with the same pins as after the round before) calls no more rounds. In this run it ran all ten rounds,
+  one to four data nets staying over 0.42 ns by the flow's extraction from the third on (sign-off's worst
+  data pin of the top is 0.316 ns). The rounds have no guard against a round that makes setup worse: on a quad
+  whose input net had detoured (0.214 pF at the pin) the last five of ten rounds took setup from +0.196 to
+  -9.896 ns (seventh run's record). The bound on the quad's port nets removed that cause; the margin and
+  the round count rest on the trials of this release alone.
+- The quad's clock pins reach 143 ps at typical in the clock report against 150 ps, and its clock power
+  goal passes with 0.054 mW to spare.
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's flow is most of CI's time (477 s of 744 s at cb2868a; 535 s in the seventh release run).
-  In the sixth run the detailed routes of the top's four repair rounds took 135, 134, 304 and 103 s, and
-  each round's incremental global route left overflow for the detailed router to clear (3,308, 1,384, 141
-  and 18 in rounds 1 to 4; 2,739, 474, 122 and 21 in this run, read from the flow logs). The router's
-  incremental global route named its tightest area in the sixth run's round 1 in the 39 um channel
-  between quads 1 and 2 (1,904.4, 841.8 um) and in round 2 at quad 1's east edge beside it (1,849.2,
-  910.8 um); the sixth run's finished top had 249 cells in that channel, 214 of them data buffers. Where
-  the rounds' detailed-route violations sat was not examined, since the flow keeps no database of the
-  rounds. The routed top has no violation (sign-off's routing check).
+- The top's flow is most of CI's time (595 s in this run, all ten repair rounds). Where the rounds'
+  detailed-route violations sat was not examined, since the flow keeps no database of the rounds. The
+  routed top has no violation (sign-off's routing check).
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
 - Surviving mutants: top 9, 12, 13, 24 of the main draw and 96 and 100 of the control draw behave like the
@@ -182,8 +192,8 @@ Open, weak or estimated:
 - The aborting case of DR-18 can be driven at the ports only with core_clk at 13 to 15 ns, within its rated
   range, and no bench of the project runs those periods: at 9.433 ns two chained CTRL writes act 15 to 17
   core cycles apart (`+test=run_again`), too far apart for it. The assertion of the table read select's
-  three-cycle path is bound into a copy of the RTL; the BIST fault models sit in the
-  memory cells, so no fault is planted in one port's read path alone.
+  three-cycle path is bound into a copy of the RTL; the BIST fault models sit in the memory cells, so no
+  fault is planted in one port's read path alone.
 - The flow's timer gives no slew to nets held constant by case analysis or tie cells, and sign-off's does;
   the flow repairs the static test net with its case lifted and splits the collars' tie nets for that
   reason.
