@@ -30,8 +30,9 @@ Trials
 Each trial is the quad's flow from synthesis to GDS, run in a working copy at
 six threads, judged by ``signoff run signoff/zrf_quad.toml --only`` with the
 checks named. Each row keeps the rows above it unless it says otherwise. They
-ran between commits ad4a503 and 4cf2a6c; only the last configuration was
-committed (4cf2a6c). "Cells" is the flow's own cell area after the ECO stage.
+ran between commits ad4a503 and 48cf7ba in uncommitted working copies, and
+only trials 12c and 18 were committed, as commits 4cf2a6c and 48cf7ba. "Cells"
+is the flow's own cell area after the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +166,8 @@ committed (4cf2a6c). "Cells" is the flow's own cell area after the ECO stage.
      - 9.659
      - pass
 
-Trial 12c was the flow of the first run at 0.5 ns (below), and trial 18 is
+Trial 3 (synthesis reading the limit, before the larger drivers) was built
+and not judged. Trial 12c was the flow of the first run at 0.5 ns (below), and trial 18 is
 the committed flow (commit 48cf7ba). A trial with laypnr's
 ``repair_design -spare_tight_limits`` at placement and global routing gave the
 layout of trial 8 to the cell, and was dropped.
