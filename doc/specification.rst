@@ -974,10 +974,10 @@ The limit costs the quad power. Each of the 128 ``mask_data`` bits runs from
 its input pin to 16 beat registers across both engines, on about 0.2 pF at
 ss, and held to 0.5 ns these nets need about half as much drive again as at
 the 0.6 to 0.8 ns that the quad's layout left them before its constraints held
-the limit. In the release 1.2 trials the buffers of these nets drew 0.434 mW
-of internal power, against 0.232 mW in that layout, and the quad's power on
-the locked workloads is over release 1.1's 9.505 mW (the run record of the
-quad's slew limit).
+the limit. In the eighth release 1.2 run the buffers of these nets drew
+0.431 mW of internal power, against 0.232 mW in that layout, and the quad's
+power on the locked workloads, 9.659 mW, is over release 1.1's 9.505 mW (the
+run record of the quad's slew limit).
 
 Sign-off levels and figures
 ---------------------------
