@@ -199,10 +199,18 @@ power of their nets from 1.880 to 1.837 mW. A buffer's internal energy in the
 kit's typical Liberty grows in step with its size (0.05 pJ a cycle for buf_4,
 0.11 for buf_8, 0.22 for buf_16), so the drive that these nets need at 0.5 ns,
 about half as much again as at their 0.6 to 0.8 ns before, costs about that
-much more however the buffers are arranged: a single driver for each bit
-would still take an estimated 0.35 mW, for a quad of about 9.58 mW, also over
-the goal. The buffers of nets from the quad's registers and gates took another
-0.04 mW.
+much more. Arranged as a single driver for each bit, the same drive cost more
+still (trial 19 below). The buffers of nets from the quad's registers and
+gates took another 0.04 mW.
+
+Trial 19, on trial 18's flow: after the first routed data round, each
+``mask_data`` bit's port buffer became a buf_16 and the 281 repair buffers
+below the 128 port buffers were removed, so that one driver served each bit's
+16 registers; the nets were routed again and the usual rounds followed. The
+rounds buffered 30 of the nets again, and the quad came to 9.796 mW (188,557
+um2 of cells, electrical, slack and clocks passing): the ``mask_data`` trees
+took 0.469 mW of internal power and 1.928 mW of switching, against 0.431 and
+1.837 mW in trial 18. The trial is not in the flow.
 
 The first run at 0.5 ns
 -----------------------

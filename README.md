@@ -84,7 +84,7 @@ closed in every mode at ss and ff and every project check passing:
   0.5 ns, the 128 `mask_data` bits, each from its input pin to 16 beat registers across the quad, need
   about half as much drive again, and their buffers' internal power rose from 0.232 to 0.431 mW. The
   trials of the repair ([runs/2026-12-27-quad-slew.rst](runs/2026-12-27-quad-slew.rst)) came to 9.659 mW at
-  best, and by the kit's Liberty a single driver for each bit would still leave an estimated 9.58 mW. The
+  best; a trial in which each bit's port buffer, a buf_16, drove all 16 registers came to 9.796 mW. The
   goal stands open in `signoff/pending`.
 - `zrf_top` reads SIGNOFF OPEN, open only in the levels check on the quad's verdict: setup +0.717 ns and
   hold +0.077 ns in every mode, no slew miss, clock pins at 132 ps, latency 4.670 ns, 880 core tree stages,
