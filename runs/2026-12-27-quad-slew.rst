@@ -165,6 +165,12 @@ is the flow's own cell area after the ECO stage.
      - 188,172
      - 9.659
      - pass
+   * - 19
+     - trial 18 with one buf_16 driving each ``mask_data`` bit's 16
+       registers after the first routed round (below)
+     - 188,557
+     - 9.796
+     - pass
 
 Trial 3 (synthesis reading the limit, before the larger drivers) was built
 and not judged. Trial 12c was the flow of the first run at 0.5 ns (below), and trial 18 is
