@@ -71,8 +71,8 @@ Findings
        so WAIT (01) could resolve to DONE (11) and return OKAY with stale data.
      - The raw core reset clears only the request flop asynchronously, and the
        fabric reads it through a two-flop synchronizer that resets to 1: the
-       flag rises with the reset and falls only through both flops, and the
-       minimum core reset length covers those cycles. The state machine reads
+       flag rises at once with the reset and falls only through both flops,
+       after the release. The state machine reads
        the flag, and ``ahb_hresp`` follows the state alone. A flag that rises
        within setup time of a fabric edge in WAIT_ACK, with the acknowledge
        seen, can leave RESPOND, ERROR, PENDING or WAIT_ACK; each ends the

@@ -143,7 +143,7 @@ Both resets are active low.
 ================  ===========================================  ==============================================
 reset             minimum length                               release
 ================  ===========================================  ==============================================
-``core_rst_n``    60 ns (three ``fab_clk`` periods)            at any time, since the block releases it on
+``core_rst_n``    60 ns, at any rated clock                    at any time, since the block releases it on
                                                                ``core_clk`` and in the fabric domain
 ``fab_rst_n``     one ``fab_clk`` period with a rising edge    by the fabric, synchronous to ``fab_clk``
 ================  ===========================================  ==============================================

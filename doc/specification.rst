@@ -540,13 +540,16 @@ answers ERROR while the core is in reset, the hit and track ports are ignored
 because RUN is clear, and the AHB slave takes no transfer while ``fab_rst_n`` is
 low.
 
-The minimum lengths follow from the paths that each reset must clear.
+Each reset's minimum length, with the paths that it must clear:
 
-* ``core_rst_n`` must stay low for at least 3 fab_clk periods (60 ns). The
-  fabric flag needs two fab_clk edges to pass through its synchronizer, and one
-  more period is margin for a release close to an edge, so that the fabric has
-  seen the flag before the core leaves reset. The same 60 ns is more than six
-  core clock cycles, well over the two cycles of the core reset synchronizer.
+* ``core_rst_n`` must stay low for at least 60 ns, at any rated clock. That is
+  three fab_clk periods at 20 ns and four core_clk cycles at 15 ns, but the
+  minimum needs no clock edge inside it: all that the core reset clears or sets
+  is reached asynchronously, namely the two flops of the core reset synchronizer
+  and through them the core state, the fabric request flop, and the fabric's
+  core reset flag, which rises at once. The flag's two fab_clk edges come after
+  the release, where they hold the AHB port at ERROR, and add nothing to the
+  minimum. The testbench applies core resets of 60 ns, with the nominal clocks.
 * ``fab_rst_n`` must stay low for at least one fab_clk period with a rising
   ``fab_clk`` edge inside it. It resets only the fabric state machine, the
   request flop and the acknowledge synchronizer, all asynchronously. The
