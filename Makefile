@@ -194,7 +194,7 @@ all: $(LEVELS)
 # result. A level passes only with the verdict PASS, since OPEN leaves items pending. SIGNOFF_ARGS can
 # add options to the command, such as --only for a partial run, whose verdict then fails the step.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS := reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
+OWN_CHECKS := reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check antenna-gds
 SIGNOFF_STEPS = $(addprefix build-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix run-,$(LEVELS)) \
   $(OWN_CHECKS) $(addprefix scan-shift-,$(LEVELS))
 

@@ -72,6 +72,14 @@ east of the B mask macro of quad q. ``core_clk`` and ``scan_clk`` stand at the w
 the gap between ``u_mask_q1_b`` and ``u_mask_q2_b``, where the core clock tree starts. Two rows give only
 their gap, and the block's abstract gives the exact positions.
 
+The abstract gives each pin's antenna model as the block's layout has it: the gate and diffusion areas
+that join the pin, each with the layer from which it joins, and the metal of each layer between the pin
+and them. The chip's nets into the block keep to the kit's antenna rule only if the chip's router counts
+both, the layer of each area and the metal inside the block. A check that takes every gate area as
+joined at every layer, or leaves that metal out, can pass a net that breaks the rule in the merged GDS;
+sign-off's own antenna check reads the quad's abstract in that way. ``scripts/antenna_gds.py`` checks
+the rule on a GDS through all its levels, in the order in which the layers are made.
+
 Supplies and IR drop
 --------------------
 

@@ -52,7 +52,7 @@ ci-floorplan-%:
 	@BUILD=$(BUILD) scripts/floorplan_check $* || scripts/pending_lists floorplan_check
 
 # the project's own checks of the final layouts, for make signoff
-own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
+own-checks: reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check antenna-gds
 
 reset-xcheck:
 	BUILD=$(BUILD) scripts/reset_xcheck
@@ -74,4 +74,16 @@ floorplan-checks:
 	BUILD=$(BUILD) scripts/floorplan_check zrf_quad
 	BUILD=$(BUILD) scripts/floorplan_check zrf_top $(call stage_file,zrf_top,finish).def
 
-.PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check
+# The kit's antenna rule on each level's GDS, through the macros in it, in the order the layers are made.
+# Both levels run, and either one's violations or failure to run fails the step.
+PYTHON_EXE ?= python3
+antenna-gds:
+	@mkdir -p $(BUILD)/antenna
+	@status=0; \
+	for level in zrf_quad zrf_top; do \
+	  $(PYTHON_EXE) scripts/antenna_gds.py --gds $(BUILD)/$$level/08_finish.gds --top $$level --tech-lef $(KIT_TECH_LEF) \
+	    --def $(BUILD)/$$level/08_finish.def --report $(BUILD)/antenna/$$level.rpt --jobs $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: ci own-checks reset-xcheck collar-check flat-timing clock-report floorplan-checks exceptions-check antenna-gds

@@ -16,14 +16,17 @@ set flow(hold_modes) {shift fast bist {slow fast}}
 
 # The SRAMs come in as run-time views under the build folder: Liberty
 # without the 0.04 ns pin slew limit, and LEF with antenna gate areas on the
-# inputs. The quads come in as the Liberty views of their own flow and a copy
-# of their abstract with plain antenna gate areas.
+# inputs. The quads come in as the views of their own flow. Their abstract
+# gives each pin's antenna model as the quad's layout has it: the gate and
+# diffusion areas with the layer from which they join the pin, and the metal
+# of each layer inside the quad. The router's antenna check and repair count
+# all of it, so a net into a quad is judged with the quad's own part.
 set flow(views) $flow(dir)/views
 set flow(srams) {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 foreach sram $flow(srams) {
   lappend flow(extra_lefs) $flow(views)/$sram.lef
 }
-lappend flow(extra_lefs) $flow(views)/zrf_quad.lef
+lappend flow(extra_lefs) $::env(FLOW_BUILD)/zrf_quad/zrf_quad.lef
 foreach corner {slow typical fast} {
   foreach sram $flow(srams) {
     lappend flow(liberty,$corner) $flow(views)/${sram}_TT_1p8V_25C.lib

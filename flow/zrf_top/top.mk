@@ -25,13 +25,6 @@ $(TOP_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
 
 $(QUAD_FILES): $(QUAD_VIEWS)
 
-# The quad's abstract gives each input's gate area for one layer. The router's
-# antenna check reads that form as no gate at all and leaves the nets into the
-# quads unprotected, so the top's copy states the areas plainly.
-$(TOP_VIEWS)/zrf_quad.lef: $(BUILD)/zrf_quad/zrf_quad.lef
-	@mkdir -p $(@D)
-	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [a-z0-9]+ ;/\1 ;/' $< > $@
-
 # The quad is a black box to synthesis, timed by its slow view.
 zrf_top_SYNTH_LIBS := $(TOP_SRAM_LIBS) $(BUILD)/zrf_quad/zrf_quad_slow.lib
 zrf_top_SYNTH_LEFS := $(TOP_SRAM_LEFS) $(BUILD)/zrf_quad/zrf_quad.lef
@@ -39,9 +32,8 @@ zrf_top_BLACKBOXES := zrf_quad
 $(BUILD)/zrf_top/stamps/synth: $(zrf_top_SYNTH_LIBS) $(zrf_top_SYNTH_LEFS)
 
 # files that the floorplan sources, and the views that every stage reads
-zrf_top_INPUTS := flow/zrf_top/grid.tcl flow/zrf_top/utilization.tcl flow/zrf_top/static.tcl $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES) \
-  $(TOP_VIEWS)/zrf_quad.lef
-$(BUILD)/zrf_top/stamps/floorplan: $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES) $(TOP_VIEWS)/zrf_quad.lef
+zrf_top_INPUTS := flow/zrf_top/grid.tcl flow/zrf_top/utilization.tcl flow/zrf_top/static.tcl $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES)
+$(BUILD)/zrf_top/stamps/floorplan: $(TOP_SRAM_LIBS) $(TOP_SRAM_LEFS) $(QUAD_FILES)
 
 # macros of the GDS merge and the picture
 zrf_top_LEFS := $(TOP_SRAM_LEFS) $(BUILD)/zrf_quad/zrf_quad.lef

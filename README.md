@@ -198,6 +198,15 @@ Open, weak or estimated:
   the flow repairs the static test net with its case lifted and splits the collars' tie nets for that
   reason.
 - The limits give the chip no share of the 3% IR budget; the measured drops leave about 1.7% unused.
+- Sign-off's antenna check cannot judge the nets into the quads: its OpenROAD counts each gate area of the
+  quad's abstract as joined at every layer, whatever layer the abstract names, and leaves out the metal
+  inside the quad that the abstract gives for each pin. It fails 21 nets of this layout, each on a layer
+  below the one from which the pin's gate joins inside the quad, where the merged GDS and the router's own
+  check on the same abstract find no gate joined; and on the top of commit eaf0153 it passed net9657 (into
+  `u_quad2/ring_sl3[84]` and `u_quad3/ring_sl3[4]`) at a met3 side-area ratio of 262, which both read at
+  640.8 against 400. The project's `make antenna-gds`, a step of `make signoff`, stands in and passes both
+  levels; the item is open in `signoff/pending` (`zrf_top:antenna`, a 'tool:' row)
+  ([runs/2026-12-28-antennas.rst](runs/2026-12-28-antennas.rst)).
 
 ## Tools
 
@@ -214,7 +223,8 @@ PDK is read in place from `$PDK_ROOT`.
 | `make views DESIGN=zrf_quad` | the quad from RTL to GDS and its LEF and Liberty views |
 | `make views DESIGN=zrf_top` | the top from RTL to GDS and its LEF and Liberty views |
 | `make release-trial` | a change of the release in metal (1.3 by default) on a scratch copy of the finished top, its frozen check and an ID read on its netlist |
-| `make signoff` | both levels from a clean checkout, their sign-off runs and the project's own checks (reset, collar, flat timing, clock report, floorplan, exceptions, scan shift) |
+| `make signoff` | both levels from a clean checkout, their sign-off runs and the project's own checks (reset, collar, flat timing, clock report, floorplan, exceptions, antennas on the GDS, scan shift) |
+| `make antenna-gds` | the kit's antenna rule on both levels' GDS, through the quads and SRAMs, layer by layer in the order the layers are made; reports in build/antenna |
 | `make clock-power DESIGN=zrf_quad` | the clock power of the last sign-off run of a level, split by tree level and by gated or full rate |
 | `make handoff` | the hand-off views of the last `make signoff`, with chain maps, the BIST register map and SHA256SUMS, in build/handoff |
 
