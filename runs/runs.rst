@@ -48,6 +48,9 @@ ca6fee9, release    zrf_top      sign-off      +0.116   0       +0.067  0       
 48cf7ba, trials     zrf_quad     slew trials   +0.264   0       +0.151  -           -      -       2026-12-27-quad-slew.rst
 48cf7ba, release    zrf_quad     sign-off      +0.264   0       +0.151  0           0      76.1%   2026-12-27-release-1.2-eighth-run.rst
 48cf7ba, release    zrf_top      sign-off      +0.717   0       +0.077  0           0      60.8%   2026-12-27-release-1.2-eighth-run.rst
+eaf0153, rebuilt    zrf_top      GDS antenna   -        -       -       -           -      -       2026-12-28-antennas.rst
+27d0ff3, release    zrf_quad     sign-off      +0.264   0       +0.151  0           0      76.1%   2026-12-28-release-1.2-ninth-run.rst
+27d0ff3, release    zrf_top      sign-off      +0.729   0       +0.075  0           0      60.8%   2026-12-28-release-1.2-ninth-run.rst
 ==================  ===========  ============  =======  ======  ======  ==========  =====  ======  ======================================
 
 The global-route row of the first top layout gives the clock-tree slack, since global routing stopped. The
@@ -105,4 +108,9 @@ the quad's power goal, and the clock report failed on data buffers in the trees 
 pin (record of the quad's slew limit). The 48cf7ba trials row is the last of the quad's slew trials, on
 that commit's flow, with a partial sign-off run (power, electrical, slack, clocks, goals). The 48cf7ba rows
 are the eighth release 1.2 run: both levels read SIGNOFF OPEN, on the quad's power goal alone, and every
-project check passes (record of the eighth release 1.2 run).
+project check passes (record of the eighth release 1.2 run). The eaf0153 row is the top of that commit, rebuilt from a clean
+checkout, on which the GDS antenna check found net9657 over the rule at met3 (record of the antennas
+through the quads). The 27d0ff3 rows are the ninth release 1.2 run, with the top routed on the quad's
+abstract as written: both levels read SIGNOFF OPEN, the quad on its power goal and the top on sign-off's
+antenna check, a 'tool:' row, and on the quad's verdict; every project check passes, the GDS antenna check
+included (record of the ninth release 1.2 run).

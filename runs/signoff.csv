@@ -15,20 +15,20 @@ zrf_quad,wire_length_um,786255
 zrf_top,bench_cycles,1945
 zrf_top,bench_latency_cycles,17
 zrf_top,bench_tracks_per_frame,8
-zrf_top,cell_area_um2,320658
+zrf_top,cell_area_um2,320026
 zrf_top,core_area_um2,5.30054e+06
 zrf_top,die_area_um2,5.41205e+06
 zrf_top,excepted_endpoints,777
 zrf_top,exceptions,24
-zrf_top,hold_slack_ns,0.076608
+zrf_top,hold_slack_ns,0.074728
 zrf_top,max_delays_ns,43.433
 zrf_top,multicycles,5
 zrf_top,period_ns,9.433
-zrf_top,power_mw,219.045
-zrf_top,setup_slack_ns,0.717094
+zrf_top,power_mw,219.003
+zrf_top,setup_slack_ns,0.728681
 zrf_top,synth_cells,9992
 zrf_top,timed_endpoints,41332
-zrf_top,wire_length_um,3.20308e+06
+zrf_top,wire_length_um,3.20037e+06
 zrf_top_eco,bench_cycles,1945
 zrf_top_eco,bench_latency_cycles,17
 zrf_top_eco,bench_tracks_per_frame,8

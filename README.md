@@ -20,41 +20,44 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 
 This is release 1.2: the function of release 1.1, laid out again at both levels with clock trees designed
 from the floorplan, and with every transition in the quad held to the 0.5 ns slew limit as at the top.
-Every figure below comes from the eighth release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a
-fresh clone of commit 48cf7ba with the locked files beside it (record
-[runs/2026-12-27-release-1.2-eighth-run.rst](runs/2026-12-27-release-1.2-eighth-run.rst)), unless the row
+Every figure below comes from the ninth release 1.2 run, one `make signoff SIGNOFF_ARGS=--record` from a
+fresh clone of commit 27d0ff3 with the locked files beside it (record
+[runs/2026-12-28-release-1.2-ninth-run.rst](runs/2026-12-28-release-1.2-ninth-run.rst)), unless the row
 names another run. "quad run" and "top run" are its `signoff run signoff/zrf_quad.toml --record` and
 `signoff run signoff/zrf_top.toml --record`; "flat timing" and "clock report" are its `scripts/flat_timing`
 and `scripts/clock_report` on the netlists and parasitics of those runs. The trials of the quad's slew limit
 are in [runs/2026-12-27-quad-slew.rst](runs/2026-12-27-quad-slew.rst); the first to seventh release 1.2
-runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee, 57c92ad and ca6fee9) are recorded in
+runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee, 57c92ad and ca6fee9) and the eighth (48cf7ba)
+are recorded in
 [runs/2026-12-26-release-1.2.rst](runs/2026-12-26-release-1.2.rst),
 [runs/2026-12-26-release-1.2-second-run.rst](runs/2026-12-26-release-1.2-second-run.rst),
 [runs/2026-12-26-release-1.2-third-run.rst](runs/2026-12-26-release-1.2-third-run.rst),
 [runs/2026-12-26-release-1.2-fourth-run.rst](runs/2026-12-26-release-1.2-fourth-run.rst),
 [runs/2026-12-27-release-1.2-fifth-run.rst](runs/2026-12-27-release-1.2-fifth-run.rst),
-[runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst) and
-[runs/2026-12-27-release-1.2-seventh-run.rst](runs/2026-12-27-release-1.2-seventh-run.rst).
+[runs/2026-12-27-release-1.2-sixth-run.rst](runs/2026-12-27-release-1.2-sixth-run.rst),
+[runs/2026-12-27-release-1.2-seventh-run.rst](runs/2026-12-27-release-1.2-seventh-run.rst) and
+[runs/2026-12-27-release-1.2-eighth-run.rst](runs/2026-12-27-release-1.2-eighth-run.rst). The antenna
+fault found on the top of commit eaf0153 and its change are in [runs/2026-12-28-antennas.rst](runs/2026-12-28-antennas.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, quad | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, the power goal open | quad run |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks passed, open only in the levels check on the quad's verdict | top run |
-| release bars | `signoff run --release` passes | not met: SIGNOFF FAIL at the quad (28 checks passed; goals fails on the open power goal) and at the top (30 passed; levels fails on the quad's verdict) | `--release` runs on this run's build |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed, open in the antenna check (a 'tool:' row: 21 nets that the GDS check passes) and in the levels check on the quad's verdict | top run |
+| release bars | `signoff run --release` passes | not met: SIGNOFF FAIL at the quad (28 checks passed; goals fails on the open power goal) and at the top (29 passed; antenna fails on the 'tool:' row, levels on the quad's verdict) | `--release` runs on this run's build |
 | quad clock latency | at most 2.2 ns (1.1: 2.458) | 1.942 ns | quad run (goal) |
-| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.670 ns; top registers 4.012 / 4.690 / 5.250 ns at ss | top run (goal), clock report |
+| top clock latency | at most 5.5 ns (1.1: 7.33) | 4.629 ns; top registers 3.965 / 4.645 / 5.182 ns at ss | top run (goal), clock report |
 | core tree stages, with delay cells | at most 900 (1.1: 1,078) | 880 | clock report, rule 2 |
 | clock cells on data nets, fanout-one chains, clkbuf_16 placement, data cells in the trees | none | none at either level | clock report, rules 1, 3, 4, 6 |
 | clock-pin slew at typical | 150 ps | quad 140 ps (clock report 143 ps), top 132 ps (133 ps) | quad run, top run; clock report, rule 5 |
 | slew of the clock trees timed flat | 0.5 ns (the top's limit) | 0.424 ns at ss, no pin over | clock report |
 | core clock, quad | 9.433 ns at ss 1.60 V 100 C, 5% OCV, 0.3 ns setup uncertainty | setup +0.264 ns | quad run |
 | hold, quad | 0.05 ns uncertainty, every corner | +0.151 ns (ff) | quad run |
-| core clock, top | as above | setup +0.717 ns | top run |
-| hold, top | as above | +0.077 ns (ff) | top run |
-| flat timing across both levels | no negative slack | setup +0.263 ns (func and bist at ss), hold +0.077 ns (ff) | flat timing |
+| core clock, top | as above | setup +0.729 ns | top run |
+| hold, top | as above | +0.075 ns (ff) | top run |
+| flat timing across both levels | no negative slack | setup +0.263 ns (func and bist at ss), hold +0.075 ns (ff) | flat timing |
 | data slew | 0.5 ns at every corner, both levels | no pin over; worst at ss quad 0.459 ns, top 0.316 ns | quad run, top run |
 | power, quad | no higher than 1.1 (9.505 mW, clock 2.514 mW) | **9.659 mW, missed**; clock 2.460 mW | quad run (goals) |
-| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.04 mW, clock 14.30 mW (171.2 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
+| power, top | no higher than 1.1 (219.55 mW, clock 16.14 mW) | 219.00 mW, clock 14.28 mW (171.2 mW of it in the SRAMs and quads, an estimate) | top run (goals) |
 | tracks per frame | at least 8 | 8 | top run, bench workload |
 | latency | at most 18 cycles | 17 | top run, bench workload |
 | quad starting utilization | 64% | 64% at floorplan, 76.1% final | quad flow, floorplan checks |
@@ -62,17 +65,28 @@ runs (commits f54cd78, 65cce83, a1290aa, 5e98183, 669adee, 57c92ad and ca6fee9) 
 | outline | under 7 mm2, 2:1 landscape | 3,290 x 1,645 um, 5.412 mm2; quad 263,424 um2 | top run, quad run (goals) |
 | channels between quads | at most 40 um | 39.10 um | floorplan checks |
 | static IR drop | quad 1.0%, top 2.0% | quad 0.019%, top 1.296% | quad run, top run |
+| antennas | the kit's technology LEF rule | no violation on either level's GDS, quads and SRAMs included; sign-off's own check fails 21 nets into the quads (a 'tool:' row, below) | `make antenna-gds` (a step of the run), top run |
 | scan chains | at most 700 flops, one domain | all 41 flush | floorplan checks, scan shift |
 | coverage | 90% of lines and branches | quad 100% and 100%; top 99.3% and 98.9% | quad run, top run |
 | mutants | 85% of 30, 70% of 20 | quad 29 of 30, 20 of 20; top 26 of 30, 18 of 20 | quad run, top run |
 | cells | about 110,000 in all | quad 13,711 synthesized, top 9,992 with quads and SRAMs as boxes | quad run, top run |
-| release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103, no antenna violation added (change of commit 3132427) | `make release-trial` on this run's layout |
+| release change in metal | minor 3 on a scratch copy, base layers frozen, ID 0x5A520103 | frozen 7 of 7, ID read 0x5A520103, no net over the flow's antenna rule before or after the change | `make release-trial` on this run's layout |
 
 ## Status
 
-Release 1.2, commit 48cf7ba, run recorded in the commits after it. Neither level reads SIGNOFF PASS in that
-run: the quad is OPEN on its power goal alone and the top on the quad's verdict alone, with flat timing
-closed in every mode at ss and ff and every project check passing:
+Release 1.2, commit 27d0ff3, run recorded in the commits after it. Neither level reads SIGNOFF PASS in that
+run: the quad is OPEN on its power goal alone, and the top on sign-off's antenna check, a 'tool:' row, and
+on the quad's verdict, with flat timing closed in every mode at ss and ff and every project check passing:
+
+- The top of commit eaf0153 (the eighth run's flow) broke the kit's antenna rule on net9657 at met3, 640.8
+  against 400 on the merged GDS, into `u_quad2/ring_sl3[84]` and `u_quad3/ring_sl3[4]`; neither the flow's
+  check nor sign-off's showed it. The top's copy of the quad's abstract had stated each gate area without
+  the layer from which it joins, so a gate that joins inside quad 3 from met4 counted at met3 too and the
+  net was never repaired. The top now reads the abstract as the quad's flow writes it, whose gate areas
+  with their layers and metal inside the quad the router's check counts, and `make antenna-gds` (a step of
+  `make signoff`) checks the rule on both levels' GDS through the macros: 0 violations on either level in
+  this run, where it failed the top of eaf0153 on net9657 alone
+  ([runs/2026-12-28-antennas.rst](runs/2026-12-28-antennas.rst)).
 
 - Every transition in the quad is now held to 0.5 ns, as the integration notes had said of the whole block:
   before, only the top's constraints set the limit, and timed against it the seventh run's quad (rebuilt
@@ -86,26 +100,25 @@ closed in every mode at ss and ff and every project check passing:
   trials of the repair ([runs/2026-12-27-quad-slew.rst](runs/2026-12-27-quad-slew.rst)) came to 9.659 mW at
   best; a trial in which each bit's port buffer, a buf_16, drove all 16 registers came to 9.796 mW. The
   goal stands open in `signoff/pending`.
-- `zrf_top` reads SIGNOFF OPEN, open only in the levels check on the quad's verdict: setup +0.717 ns and
-  hold +0.077 ns in every mode, no slew miss, clock pins at 132 ps, latency 4.670 ns, 880 core tree stages,
-  and power 219.04 mW (clock 14.30 mW) under release 1.1's 219.55 mW (16.14 mW), with 0.51 mW to spare.
+- `zrf_top` reads SIGNOFF OPEN, open in the antenna check and in the levels check on the quad's verdict:
+  setup +0.729 ns and hold +0.075 ns in every mode, no slew miss, clock pins at 132 ps, latency 4.629 ns,
+  880 core tree stages, and power 219.00 mW (clock 14.28 mW) under release 1.1's 219.55 mW (16.14 mW),
+  with 0.55 mW to spare. Sign-off's antenna check fails 21 nets into the quads, each on a layer below the
+  one from which the pin's gate joins inside the quad, which the GDS check passes (open items, below).
 - `signoff run --release`, run on both levels of this build after it, each with its own output folder,
   reads SIGNOFF FAIL at the quad (28 passed; goals fails on the open power goal; record 15 of 15) and at
-  the top (30 passed; levels fails on the quad's verdict; goals 6 of 6 and record 19 of 19), since the
-  release bars allow no open item.
+  the top (29 passed; antenna fails on its 'tool:' row and levels on the quad's verdict; goals 6 of 6 and
+  record 19 of 19), since the release bars allow no open item.
 - Flat timing passes in every mode at ss and ff, and the clock report passes in every mode at ss, ff and
   typical: the worst tree pin timed flat is 0.424 ns at ss against the top's 0.5 ns.
 - Each level's timing views are written one corner to a session, so that the fast view cannot take the
   slow corner's delays, and `make views` fails where a clock-to-output arc is not shorter at typical than
   at ss and at ff than at typical (`scripts/view_corners.py`, seen to fail on the slow view given as the
   fast one).
-- The reset check, collar rule, floorplan checks, exception assertions and scan shift through all 41
-  chains pass. The metal-only change of the release (minor 3, `make release-trial`) passes on this
-  run's layout with the change script of commit 3132427: bit 0 moved, no antenna violation added (5 nets
-  broke the flow's antenna rule before the change, none more after it), the frozen check with base layers
-  passed and the ID read 0x5A520103. With the script of commit 48cf7ba the change's route still ran the
-  router's antenna cure, which put a diode in place of a filler, and the frozen check failed on it: the
-  script had never read the tool's hooks (record of the eighth release 1.2 run).
+- The reset check, collar rule, floorplan checks, exception assertions, the GDS antenna check and scan
+  shift through all 41 chains pass. The metal-only change of the release (minor 3, `make release-trial`)
+  passes on this run's layout: bit 0 moved, no net over the flow's antenna rule before the change or after
+  it, the frozen check with base layers passed and the ID read 0x5A520103.
 
 What changed from release 1.1 (commit d3c75cc):
 
@@ -158,18 +171,18 @@ Open, weak or estimated:
   nets to 0.5 ns takes more drive than release 1.1's layout, whose nets were not held to it, spent on them
   (above; `signoff/pending`, `zrf_quad:goals:power_mw`). Both levels read SIGNOFF OPEN for it, and
   `signoff run --release` cannot pass at the quad while it stands.
-- The top's register skew is 1.180 ns in sign-off and the clock report's spread at ss 4.012 to 5.250 ns,
-  against 0.481 ns in release 1.1; its port registers keep to 0.268 ns of their mean at ss in func mode
-  (limit 0.5 ns), and to 0.598 ns in shift mode (limit 1.2 ns). No target bounds the skew, and it was not
+- The top's register skew is 1.158 ns in sign-off and the clock report's spread at ss 3.965 to 5.182 ns,
+  against 0.481 ns in release 1.1; its port registers keep to 0.390 ns of their mean at ss in func mode
+  (limit 0.5 ns), and to 0.568 ns in shift mode (limit 1.2 ns). No target bounds the skew, and it was not
   worked on in this release.
 - The top's routed repair counts data slews against 0.42 ns, under the 0.5 ns limit: nets that detour
   across the channels between the quads came out slower in sign-off's timing than in the flow's, and a
   repair that buffered such detours round after round strung up to 14 buffers on one path in a trial.
   The repair re-routes those nets within a length bound before it repairs, and runs until no net is over
   or ten rounds have run, and a net that no round changes (a macro's pin or a port driving one load,
-  with the same pins as after the round before) calls no more rounds. In this run it ran all ten rounds,
-  one to four data nets staying over 0.42 ns by the flow's extraction from the third on (sign-off's worst
-  data pin of the top is 0.316 ns). The rounds have no guard against a round that makes setup worse: on a quad
+  with the same pins as after the round before) calls no more rounds. In this run it ended after four
+  rounds with no data net over 0.42 ns by the flow's extraction (sign-off's worst data pin of the top is
+  0.316 ns); in the eighth run it ran all ten. The rounds have no guard against a round that makes setup worse: on a quad
   whose input net had detoured (0.214 pF at the pin) the last five of ten rounds took setup from +0.196 to
   -9.896 ns (seventh run's record). The bound on the quad's port nets removed that cause; the margin and
   the round count rest on the trials of this release alone.
@@ -178,8 +191,8 @@ Open, weak or estimated:
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's flow is most of CI's time (733 s of 920 s in CI at 6809594; 595 s in this run, both with all
-  ten repair rounds). Where the rounds'
+- The top's flow is most of CI's time (733 s of 920 s in CI at 6809594, with all ten repair rounds;
+  707 s in this run, with four). Where the rounds'
   detailed-route violations sat was not examined, since the flow keeps no database of the rounds. The
   routed top has no violation (sign-off's routing check).
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
@@ -213,7 +226,8 @@ Open, weak or estimated:
 The project needs the sign-off command `signoff` (its verdict is the project's sign-off; only SIGNOFF PASS is
 signed off), the tools that [tools/README.rst](tools/README.rst) names, with their versions, for synthesis,
 place and route, simulation and equivalence, and OpenROAD, Verilator, KLayout and Python 3 for the rest. The
-PDK is read in place from `$PDK_ROOT`.
+GDS antenna check runs on a Python 3 with KLayout's `klayout` module, which `PYTHON_EXE` names (default
+`python3`). The PDK is read in place from `$PDK_ROOT`.
 
 ## Use
 
