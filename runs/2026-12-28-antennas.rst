@@ -101,5 +101,10 @@ Not done
   buffers sit 100 um or more from their pin), so a pin's own metal can take much of its budget: 88 inputs without
   a diode use more than half of the 400 inside the quad. The router's check counts that metal at the top,
   and the GDS check passed; the quad's flow was not changed.
+- Many nets end close to the limit. A probe that ran the check with every limit at 90% (a copy of the
+  check with its limits scaled, not kept) found 335 pieces at or over it on the new top, 160 inside the
+  quads (the same 40 in each, which the quad's own repair holds under 400) and 175 of the top's nets,
+  against 332 on the top of eaf0153 (160 and 172). The repair after global routing works to 70% of the
+  limit and the router's cure after detailed routing to the limit itself; that was not changed.
 - The GDS check was run on this machine's two levels only; the chip level is the integrator's (integration
   notes, section Placement and pins).

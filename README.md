@@ -158,12 +158,12 @@ whose locked files hold the 1.1 benches ([doc/integration.rst](doc/integration.r
 releases). The change of the release in metal is `flow/zrf_top/release_change.tcl`, which `make
 release-trial` runs on a scratch copy of the finished top.
 
-CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 6809594, with an empty
-HOME and build folder, in 15.3 minutes (920 s) at the pinned thread count, alone on the machine, within
-its aim of 30 minutes (12.4 minutes at cb2868a, whose top's repair ran four rounds). Its flow lane (the
-top's flow 733 s, with all ten repair rounds) ran beside the benches and mutants, passed the view corner
-check on the quad's views, and gave the eighth release 1.2 run's layouts byte for byte (the finished DEF
-and netlist of both levels compared).
+CI (`.ci/run`, which calls `make ci`) passed 15 of 15 steps in a fresh clone of 01f2a05, with an empty
+HOME and build folder, in 15.5 minutes (928 s) at the pinned thread count, alone on the machine, within
+its aim of 30 minutes. Its flow lane (the top's flow 638 s, with four repair rounds) ran beside the benches and
+mutants, passed the view corner check on the quad's views, and gave the ninth release 1.2 run's layouts
+byte for byte (the finished DEF and netlist of both levels compared). CI builds no GDS and does not run
+the GDS antenna check, which is a step of `make signoff`.
 
 Open, weak or estimated:
 
@@ -191,9 +191,8 @@ Open, weak or estimated:
 - The three spine branches beside the offset table still cross its halo on their straight way, since no
   way with one vertical piece through a gap clears it; none of their nets is over the repair's bound in
   this run.
-- The top's flow is most of CI's time (733 s of 920 s in CI at 6809594, with all ten repair rounds;
-  707 s in this run, with four). Where the rounds'
-  detailed-route violations sat was not examined, since the flow keeps no database of the rounds. The
+- The top's flow is most of CI's time (638 s of 928 s in CI at 01f2a05, and 707 s in this run, both with
+  four repair rounds). Where the rounds' detailed-route violations sat was not examined, since the flow keeps no database of the rounds. The
   routed top has no violation (sign-off's routing check).
 - Memory timing rests on the SRAMs' typical-only Liberty with a 10% derate, so every figure into and out of
   the macros, and the power and IR figures that the macros dominate, are estimates.
