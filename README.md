@@ -78,16 +78,12 @@ Release 1.2, commit 27d0ff3, run recorded in the commits after it. Neither level
 run: the quad is OPEN on its power goal alone, and the top on sign-off's antenna check, a 'tool:' row, and
 on the quad's verdict, with flat timing closed in every mode at ss and ff and every project check passing:
 
-- The top of commit eaf0153 (the eighth run's flow) broke the kit's antenna rule on net9657 at met3, 640.8
-  against 400 on the merged GDS, into `u_quad2/ring_sl3[84]` and `u_quad3/ring_sl3[4]`; neither the flow's
-  check nor sign-off's showed it. The top's copy of the quad's abstract had stated each gate area without
-  the layer from which it joins, so a gate that joins inside quad 3 from met4 counted at met3 too and the
-  net was never repaired. The top now reads the abstract as the quad's flow writes it, whose gate areas
-  with their layers and metal inside the quad the router's check counts, and `make antenna-gds` (a step of
-  `make signoff`) checks the rule on both levels' GDS through the macros: 0 violations on either level in
-  this run, where it failed the top of eaf0153 on net9657 alone
+- The top routes with the quad's abstract as the quad's flow writes it: each gate and diffusion area with
+  the layer from which it joins the pin, and the metal inside the quad, all of which the router's antenna
+  check and repair count. `make antenna-gds`, a step of `make signoff`, checks the kit's antenna rule on
+  both levels' GDS through the quads and SRAMs: 0 violations on either level in this run. On the top of
+  commit eaf0153 it failed on net9657 alone, at met3, 640.8 against 400
   ([runs/2026-12-28-antennas.rst](runs/2026-12-28-antennas.rst)).
-
 - Every transition in the quad is now held to 0.5 ns, as the integration notes had said of the whole block:
   before, only the top's constraints set the limit, and timed against it the seventh run's quad (rebuilt
   at ad4a503) had 1,347 data nets (11,732 pins) over 0.5 ns at ss, worst 0.99 ns. The quad's constraints
