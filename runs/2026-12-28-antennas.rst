@@ -94,6 +94,10 @@ The GDS check and the router's check pass all 21. The item stays open in the pen
 ``zrf_top:antenna``, with a reason that starts with 'tool:', and ``make antenna-gds`` stands in for it; it is
 a step of ``make signoff``.
 
+Run again on 28 December, on the layout of the ninth release 1.2 run (commit 01f2a05, its fresh-clone
+build), with the same sign-off version (1.6d): ``signoff run signoff/zrf_top.toml --only antenna`` failed
+the same 21 nets with the same ratios (net14773 at 452.78 the first), in 95 s. The row stays open.
+
 Not done
 --------
 

@@ -213,7 +213,8 @@ Open, weak or estimated:
   check on the same abstract find no gate joined; and on the top of commit eaf0153 it passed net9657 (into
   `u_quad2/ring_sl3[84]` and `u_quad3/ring_sl3[4]`) at a met3 side-area ratio of 262, which both read at
   640.8 against 400. The project's `make antenna-gds`, a step of `make signoff`, stands in and passes both
-  levels; the item is open in `signoff/pending` (`zrf_top:antenna`, a 'tool:' row)
+  levels; the item is open in `signoff/pending` (`zrf_top:antenna`, a 'tool:' row). Run again with the same
+  sign-off version on the ninth run's layout, the check failed the same 21 nets
   ([runs/2026-12-28-antennas.rst](runs/2026-12-28-antennas.rst)).
 
 ## Tools
