@@ -108,7 +108,10 @@ Not done
 - Many nets end close to the limit. A probe that ran the check with every limit at 90% (a copy of the
   check with its limits scaled, not kept) found 335 pieces at or over it on the new top, 160 inside the
   quads (the same 40 in each, which the quad's own repair holds under 400) and 175 of the top's nets,
-  against 332 on the top of eaf0153 (160 and 172). The repair after global routing works to 70% of the
+  against 332 on the top of eaf0153 (160 and 172). Of the pieces without diffusion, the same probe, run again
+  on 28 December on the ninth run's top, found 32 at 98% of the limit or more (392 to 399.8, the highest
+  met3 at (2698.0, 1157.6)) and 116 at 95% or more, against 34 and 114 on the top of eaf0153, where the
+  fault report named net9657 alone. The repair after global routing works to 70% of the
   limit and the router's cure after detailed routing to the limit itself; that was not changed.
 - The GDS check was run on this machine's two levels only; the chip level is the integrator's (integration
   notes, section Placement and pins).
